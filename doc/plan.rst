@@ -1,0 +1,413 @@
+utena-sce stereo engine
+=======================
+
+The engine computes a dense disparity map from a rectified stereo pair by
+zero-mean normalized cross-correlation (ZNCC) over 7x7 windows. It searches 64
+disparities, refines the winner to 1/64 pixel with two Lucas-Kanade steps on the
+correlation score, and sends one 24-bit result for every column that it accepts.
+It is built in the ASAP7 PDK at 1.06 GHz (943 ps) as eight identical hardened
+slices (``stereo_slice``, instances ``u_slice0`` to ``u_slice7``) under a top
+level (``stereo_engine``). Each slice owns eight disparities and four
+``fakeram_256x128`` macros, so the engine holds 32 macros.
+
+The ports, the register map and the reset behaviour seen from outside are given
+in the interface specification (``doc/interface.rst``). This document fixes the
+arithmetic, the pipeline, the floorplan and the clocking. The reference model
+(``model/``) follows it exactly, and the RTL must agree with the model bit for
+bit on every result.
+
+Data flow
+---------
+
+The rectifier sends a stripe 512 columns wide, one column per accepted
+transfer. A column carries four 8-bit pixels: left and right of the new row
+(``pix_left_new``, ``pix_right_new``) and left and right of the row that leaves
+the 7-row window (``pix_left_old``, ``pix_right_old``).
+
+The top registers the column at the west pins, checks the framing and
+broadcasts the left pixels to all slices. The right pixels enter ``u_slice0``
+on its hop input and travel east from slice to slice. Slice ``k`` owns the
+disparities ``d = 8k + j`` for ``j`` from 0 to 7. When left column ``x`` is
+broadcast, slice ``k`` holds right columns ``x - 8k`` to ``x - 8k - 7`` in an
+8-entry history, so its hop output gives slice ``k + 1`` right column
+``x - 8(k + 1)`` with the same left column. The hop is counted in accepted
+columns, so stalls do not disturb it.
+
+Each slice keeps 7-row column sums in its macros, forms 7-column window sums,
+computes one score for each of its eight disparities and sends all eight with
+its best of eight (the winner record). The top merges the eight winner records,
+scales the winning score by the left variance to give the confidence, runs the
+two subpixel steps and sends the result east.
+
+Stripes, rows and windows
+-------------------------
+
+A stripe begins with a column that has both ``pix_row_start`` and
+``pix_stripe_start`` set. Rows are exactly 512 columns, and the first column of
+every row has ``pix_row_start`` set. The top counts the row index ``r`` within
+the stripe, saturating at 7, and the column index ``x`` within the row.
+
+Rows 0 to 6 of a stripe have no leaving row, so the top forces both leaving
+pixels to zero while ``r < 7``. In row 0 the stored column sums are read as
+zero. A window is complete when ``r >= 6`` and ``x >= 6``. Results of
+incomplete windows carry a flag and no disparity (see Result format).
+
+Column sums
+-----------
+
+For left column ``x`` and lane ``j`` of slice ``k`` (disparity ``d = 8k + j``),
+the stored word holds the sums over the seven rows of the window. The new row
+adds and the leaving row subtracts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - update per accepted column
+     - bits
+   * - ``C_LR[j]``
+     - ``+ Ln(x) * Rn(x - d) - Lo(x) * Ro(x - d)``
+     - 19 each, eight
+   * - ``C_L``
+     - ``+ Ln(x) - Lo(x)``
+     - 11
+   * - ``C_R``
+     - ``+ Rn(x - 8k) - Ro(x - 8k)``
+     - 11
+   * - ``C_LL``
+     - ``+ Ln(x)^2 - Lo(x)^2``
+     - 19
+   * - ``C_RR``
+     - ``+ Rn(x - 8k)^2 - Ro(x - 8k)^2``
+     - 19
+
+``Ln`` and ``Lo`` are the new and leaving left pixels, ``Rn`` and ``Ro`` the
+right ones. A right column outside the stripe (``x - d < 0``) reads as zero.
+All fields are unsigned and never wrap, because a 7-row sum of 8-bit products is
+at most ``7 * 255 * 255 = 455175``, below ``2^19``. This holds only when the
+leaving pixels are those of the row seven rows up, as the rectifier must send
+them. Other leaving pixels give undefined results.
+
+The word is 212 bits used of 256. Bits are packed from bit 0 upwards in the
+order ``C_LR[0]`` to ``C_LR[7]``, ``C_L``, ``C_R``, ``C_LL``, ``C_RR``, and bits
+212 to 255 are written as zero. ``C_R`` and ``C_RR`` describe right column
+``x - 8k``, the newest one in the slice's history, and are stored at the
+address of left column ``x``.
+
+Window sums
+-----------
+
+Window sums add the column sums of the last seven accepted columns of the
+row, ``x - 6`` to ``x``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sum
+     - bits
+     - maximum
+   * - ``S_LR[j]``, ``S_LL``, ``S_RR``
+     - 22
+     - ``49 * 65025 = 3186225``
+   * - ``S_L``, ``S_R``
+     - 14
+     - ``49 * 255 = 12495``
+
+``S_R`` and ``S_RR`` describe the right window that ends at right column
+``x - 8k``. Lane ``j`` needs the right window that ends at ``x - 8k - j``, which
+the slice formed ``j`` columns earlier, so an 8-entry delay line of right-window
+values supplies each lane.
+
+Numerators and variances
+------------------------
+
+For each lane, and for the left and the newest right window::
+
+    n[j] = 49 * S_LR[j] - S_L * S_R(j)        29 bits, signed
+    v_R  = 49 * S_RR - S_R * S_R              28 bits, unsigned
+    v_L  = 49 * S_LL - S_L * S_L              28 bits, unsigned
+
+``S_R(j)`` is the right window sum of lane ``j``. The variances are exact and
+never negative. The Cauchy-Schwarz bound ``n^2 <= v_L * v_R`` holds exactly in
+these integers.
+
+Reciprocal square root
+----------------------
+
+One reciprocal square root is taken of ``v_R`` in each slice for every column,
+and one of ``v_L`` in the top. For ``v > 0`` it is formed from a normalized
+mantissa, a table of 192 entries and a linear step:
+
+1. ``e = floor((27 - msb(v)) / 2)``, where ``msb(v)`` is the index of the
+   highest set bit. ``e`` lies in 0 to 13.
+2. ``m = v << (2 * e)``, so ``2^26 <= m < 2^28``.
+3. ``t = m >> 20`` (64 to 255) and ``f = (m >> 10) & 1023``.
+4. ``y = R[t] - ((D[t] * f) >> 10)``, where ``R[t]`` is ``2^18 / sqrt(t)``
+   rounded to the nearest integer, ``R[256] = 16384`` and
+   ``D[t] = R[t] - R[t + 1]``.
+
+``R[t]`` is computed exactly in integers as
+``(isqrt(floor(2^38 / t)) + 1) >> 1``. ``R[64] = 32768`` and the largest step is
+``D[64] = 253``, so ``y`` has 16 bits and ``D`` has 8. The pair ``(y, e)`` stands for
+``1 / sqrt(v) ~= y * 2^(e - 28)``. For ``v = 0``, ``y = 0`` and ``e = 0``.
+
+The table is generated by ``model/rsqrt_table.py`` into
+``rtl/rsqrt_table.v``, and both are committed.
+
+Scores
+------
+
+The score of lane ``j`` is the numerator scaled by the right variance, with six
+fraction bits::
+
+    s[j] = (n[j] * y_R(j)) >>> (22 - e_R(j))      21 bits, signed
+
+``>>>`` is an arithmetic shift, so the result is rounded toward minus infinity.
+``(y_R(j), e_R(j))`` is the reciprocal square root of lane ``j``'s right
+variance. By the bound above, ``|s| <= 64 * sqrt(v_L) * (1 + 2^-9)``, which is
+below ``2^20``.
+
+A lane takes part only when all seven right columns of its window are inside
+the stripe, that is ``x >= d + 6``. Otherwise its score is marked invalid and
+its value is not used. The history carries a valid bit for every right column,
+which is cleared at each row start, and a lane is valid when the seven valid
+bits of its window are all set.
+
+Best of eight and merge
+-----------------------
+
+Each slice picks the valid lane with the largest score. On a tie the smaller
+lane wins. The winner record holds the winner's lane, a found bit (some lane
+valid) and all eight scores with their valid bits, which contains the five
+scores around any winner and the two at each end of the slice.
+
+The top merges the eight records in a pairwise tree, one level per cycle.
+Where two candidates have equal scores, the smaller disparity wins, so the
+global winner ``d0`` is the smallest disparity with the largest valid score.
+For a complete window lane 0 of ``u_slice0`` is always valid, so a winner
+always exists.
+
+Samples ``c[i]`` for ``i`` from -2 to 2 are the scores at ``d0 + i``. A sample
+is available when ``0 <= d0 + i <= 63`` and its lane is valid. Samples across a
+slice boundary come from the neighbouring slice's record.
+
+Subpixel refinement
+-------------------
+
+Both steps work on the scores ``c[i]`` directly, because the left variance
+scales every score of a column alike and cancels in the ratios. Step one fits
+a parabola through ``c[-1]``, ``c[0]`` and ``c[1]``::
+
+    g0 = c[1] - c[-1]
+    h0 = c[1] - 2 * c[0] + c[-1]
+    t1 = sign(g0) * qdiv(|g0|, |h0|)        when h0 < 0, else 0
+
+``qdiv(a, b) = min(32, floor(32 * a / b))`` for ``b > 0``. ``t1`` is in units of
+1/64 pixel. Because ``c[0]`` is the largest valid score, ``|g0| <= |h0|`` and
+``|t1| <= 32``.
+
+Step two evaluates the gradient and curvature at ``t1 / 64`` by linear
+interpolation toward the side that ``t1`` points to, using the far sample
+there (``c[2]`` when ``t1 > 0``, ``c[-2]`` when ``t1 < 0``)::
+
+    t1 > 0:  gn = c[2] - c[0]        hn = c[2] - 2 * c[1] + c[0]
+    t1 < 0:  gn = c[0] - c[-2]       hn = c[0] - 2 * c[-1] + c[-2]
+    a  = |t1|
+    G  = 64 * g0 + a * (gn - g0)
+    H  = 64 * h0 + a * (hn - h0)
+    t2 = sign(G) * qdiv(|G|, |H|)           when H < 0, else 0
+
+Step one is skipped (``t1 = t2 = 0``) when ``c[-1]`` or ``c[1]`` is not
+available. Step two is skipped (``t2 = 0``) when ``t1 = 0`` or the far sample is
+not available. ``sign(0)`` is 0.
+
+The disparity is ``64 * d0 + t1 + t2``, six integer and six fraction bits.
+It needs no clamp, because step one is skipped at ``d0 = 0`` and ``d0 = 63``,
+which keeps it within 0 to 4032. The widths are 21 bits for ``c``, 23 bits for ``g0`` and
+``h0``, 24 bits for ``gn - g0`` and ``hn - h0``, and 31 bits for ``G`` and
+``H``. ``qdiv`` is a restoring division of five quotient bits after a check of
+``a >= b``, which gives 32.
+
+Confidence and texture
+----------------------
+
+The confidence is the correlation coefficient of the winner in units of 1/256,
+clamped to 0 to 255::
+
+    conf = clamp((c[0] * y_L) >>> (26 - e_L), 0, 255)
+
+``(y_L, e_L)`` is the reciprocal square root of ``v_L``, which the top forms
+from the left window sums that ``u_slice0`` sends ahead of its winner record.
+The window is flagged low-texture when ``v_L < (TEXTURE << 8)`` and
+low-confidence when ``conf < CONFIDENCE``, with ``TEXTURE`` and ``CONFIDENCE``
+the register fields of the interface specification. Both flags leave the
+disparity and confidence as computed.
+
+Result format
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 11:0
+     - disparity, 6 integer and 6 fraction bits
+   * - 19:12
+     - confidence
+   * - 20
+     - incomplete window (also set on a discarded column)
+   * - 21
+     - low texture
+   * - 22
+     - low confidence
+   * - 23
+     - discarded column (framing recovery)
+
+An incomplete window gives ``0x100000``: the flag alone, with disparity,
+confidence and the other flags zero. A discarded column gives ``0x900000``.
+
+Throughput and latency
+----------------------
+
+A slice computes ``LANES`` lanes in each cycle, so it needs
+``P = ceil(8 / LANES)`` cycles a column. ``LANES`` is set to 4, which gives
+``P = 2`` and 530 Mcolumns/s at 1.06 GHz. ``pix_ready`` is driven from a
+free-running slot counter of period ``P`` and is high in exactly one cycle of
+every ``P``, always on the same phase, so every accepted column finds the lanes
+free and the macros on their slot schedule.
+
+Latency is counted from the cycle in which a column is accepted
+(``pix_valid`` and ``pix_ready`` high) to the cycle in which its result has
+``res_valid`` high. It is a fixed number ``D`` of cycles, whatever the
+rectifier does afterwards. A window's result is counted from its newest column
+and must leave within 52 cycles. To keep the window's centre column, accepted
+``3P`` cycles earlier at full rate, within 52 as well, ``D`` must not exceed
+``52 - 3P`` (46 at 4 lanes).
+
+.. list-table:: Pipeline at 4 lanes
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - west pin registers, framing
+     - 1
+   * - broadcast to the slices
+     - 2
+   * - slice: port registers, history, macro read
+     - 2
+   * - slice: products, column-sum update, window sums
+     - 3
+   * - slice: right variance and reciprocal square root
+     - 6
+   * - slice: normalization (two-stage multiply)
+     - 2
+   * - slice: best of eight, output register
+     - 3
+   * - slice to spine, merge tree
+     - 4
+   * - confidence scaling and two subpixel steps
+     - 8
+   * - result format, east pin register
+     - 1
+   * - total ``D``
+     - 32
+
+The slice's own latency is fixed at its ports. When ``bc_valid`` is high in
+cycle ``c``, the winner record has ``win_valid`` high in cycle
+``c + 12 + 2P`` (16 at 4 lanes) and the left sums have ``lsum_valid`` high in
+cycle ``c + 6``.
+
+Memories
+--------
+
+Two ``fakeram_256x128`` macros side by side form the 256-bit word and two such
+banks hold 512 columns. Column ``x`` lives in bank ``x[0]`` at address
+``x[8:1]``. Each accepted column is read in its broadcast cycle (the cycle in
+which ``bc_valid`` is registered inside the slice) and written back exactly 3
+cycles later. Accepted columns are always on the same slot phase, so reads fall
+on even cycles and writes on odd cycles, and a macro never sees a read and a
+write in one cycle, even where two consecutive columns fall in one bank after
+a restart. No slot is skipped for that reason. The read data is registered
+beside the macro pins before it fans out to the lanes. A macro that has no
+access in a cycle has its chip enable low. A column's write-back lands about
+1,000 cycles before the next row reads it, so there is no read-after-write
+hazard.
+
+Framing
+-------
+
+The top checks each accepted column against its column count. A framing error
+is any of:
+
+* a row start before column 511 has been accepted (``pix_row_start`` with
+  ``x != 0``),
+* a missing row start (a column without ``pix_row_start`` after column 511),
+* a stripe start without a row start.
+
+An error sets the sticky framing bit of the status register and starts a
+recovery. During a recovery ``pix_ready`` keeps its slot schedule. Each column
+that is accepted without ``pix_row_start`` is discarded and returns the result
+``0x900000``. The first column with ``pix_row_start`` ends the recovery and
+restarts the stripe with that column as row 0: stored sums read as zero,
+leaving pixels are masked for seven rows and windows are flagged incomplete
+through row 6. An early row start restarts with its own column, so it is not
+discarded.
+
+A column that has ``pix_row_start`` and ``pix_stripe_start`` with ``x != 0``
+is an early row start. While a recovery lasts, columns are not checked
+further, so a stripe start without a row start during a recovery is discarded
+without setting the bit again. After a core reset, and so after power-up, the
+engine is in recovery too, but the framing bit is not set. The number of rows in a stripe is not known to the engine, so a missing
+stripe start can't be detected; a stripe start in a row start always begins a
+new stripe.
+
+Discarded columns never reach the slices, so they leave the column sums, the
+right-stream history and the hop untouched. Their results still leave at the
+fixed latency ``D``, in order with the others.
+
+The hop output of a slice is invalid after column 511, so the first column of
+the next row finds every right column of slices 1 to 7 invalid. After an early
+row start the hop into slices 1 to 7 can carry one right column of the
+abandoned row marked valid. It only reaches windows at right columns
+``-8k - 6`` to ``-8k + 6`` of the new row, which all contain columns left of
+the stripe, so every lane that sees it is excluded and no result changes.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` are asserted asynchronously and released
+through two-flop synchronizers in their domains. The synchronizer output falls
+as soon as its pin does, and every scanned register resets synchronously to
+it, because ASAP7 scan flops have no asynchronous reset. The slices get
+``rst_n`` from a register in the top. Each clock-gated register group includes
+its reset in the gate's enable, so the group is cleared while no column
+arrives.
+
+Each reset's minimum length is 40 ns, four ``cfg_clk`` periods. That covers
+two ``cfg_clk`` edges for the register port's synchronous resets, the
+``clk_core`` pipeline (42 cycles at 943 ps against the 4 cycles that the reset
+needs to reach every slice register), and the two-flop synchronizer that
+carries the core's acknowledge to ``cfg_clk``, so that a transfer is either
+seen as complete or still pending when the core leaves reset.
+
+The data registers without reset are the window, product, numerator, score and
+subpixel datapath registers whose contents are qualified by a valid bit that
+does reset, the column-sum read registers, the configuration holding register
+in ``cfg_clk`` and the held read data in ``clk_core``. After a reset, no output
+depends on them before a valid bit that follows the reset sets.
+
+Clocks and test
+---------------
+
+``clk_core`` runs at 943 ps in mode ``func`` and at 10 ns in mode ``shift``.
+``cfg_clk`` runs at 10 ns and is asynchronous to ``clk_core``. The two meet
+only in the register port's request/acknowledge crossing and the reset
+synchronizers.
+
+Every flop but the synchronizers is scanned. Each slice has four chains on
+``clk_core``. The top has two chains on ``clk_core`` and one on ``cfg_clk``,
+so the engine has 35 chains. Chains never mix clocks and never end on a
+synchronizer's first stage. Clock gates are ``ICGx1`` cells behind the wrapper
+``clock_gate``, with ``SE`` on ``scan_en``. ``test_mode`` bypasses the reset
+synchronizers so that resets are controlled from their pins during test.

@@ -1,0 +1,24 @@
+include = "signoff/stereo_slice.limits.toml"
+design = "designs/stereo_slice.json"
+
+[files]
+synth = "build/stereo_slice/1_synth.v"
+odb = "build/stereo_slice/final.odb"
+gds = "build/stereo_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stereo_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stereo_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops and stitches the chains after placement"
