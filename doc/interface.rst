@@ -309,7 +309,9 @@ time, alone or with the other.
        released.
 
 A read of ``STATUS`` or a counter that meets a core reset has one of two
-outcomes. If the register port has already seen the core's acknowledge, the
+outcomes. The register port watches ``rst_core_n`` through a synchronizer of its
+own, and it takes the core's acknowledge only at a ``cfg_clk`` edge where that
+synchronizer shows the core out of reset. If it has taken the acknowledge, the
 read completes with the value captured before the reset, because the held read
 data has no reset. Otherwise the core serves the request again after it leaves
 reset and the read returns the value after the reset. A ``STATUS`` write that

@@ -355,10 +355,10 @@ through row 6. An early row start restarts with its own column, so it is not
 discarded.
 
 A column that has ``pix_row_start`` and ``pix_stripe_start`` with ``x != 0``
-is an early row start. While a recovery lasts, columns are not checked
-further, so a stripe start without a row start during a recovery is discarded
-without setting the bit again. After a core reset, and so after power-up, the
-engine is in recovery too, but the framing bit is not set. The number of rows in a stripe is not known to the engine, so a missing
+is an early row start. While a recovery lasts, the column count is not
+checked, but a stripe start without a row start is still an error and sets the
+bit. After a core reset, and so after power-up, the engine is in recovery too,
+but the framing bit is not set. The number of rows in a stripe is not known to the engine, so a missing
 stripe start can't be detected; a stripe start in a row start always begins a
 new stripe.
 
@@ -377,7 +377,9 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_cfg_n`` are asserted asynchronously and released
-through two-flop synchronizers in their domains. The synchronizer output falls
+through two-flop synchronizers in their domains. A third synchronizer carries
+``rst_core_n`` into ``cfg_clk``, so that the register port takes the core's
+acknowledge only while the core is out of reset. The synchronizer output falls
 as soon as its pin does, and every scanned register resets synchronously to
 it, because ASAP7 scan flops have no asynchronous reset. The slices get
 ``rst_n`` from a register in the top. Each clock-gated register group includes
@@ -391,10 +393,13 @@ needs to reach every slice register), and the two-flop synchronizer that
 carries the core's acknowledge to ``cfg_clk``, so that a transfer is either
 seen as complete or still pending when the core leaves reset.
 
-The data registers without reset are the window, product, numerator, score and
-subpixel datapath registers whose contents are qualified by a valid bit that
-does reset, the column-sum read registers, the configuration holding register
-in ``cfg_clk`` and the held read data in ``clk_core``. After a reset, no output
+The data registers without reset are the datapath registers whose contents
+are qualified by a valid bit that does reset: the slice's history pixels,
+column-sum read registers, window, product, numerator, variance, reciprocal
+square root and score registers, and the top's spine, merge, left-variance,
+confidence and subpixel registers. The configuration holding register in
+``cfg_clk`` and the held read data in ``clk_core`` have no reset either. The
+west pin and broadcast registers do reset. After a reset, no output
 depends on them before a valid bit that follows the reset sets.
 
 Clocks and test

@@ -147,6 +147,8 @@ class Engine:
         # framing
         if self.recovering:
             if not row_start:
+                if stripe_start:
+                    self._framing_error = True
                 return DISCARDED
             self.recovering = False
             self._restart()

@@ -144,8 +144,12 @@ def check_framing():
     engine.reset_core()
     assert engine.column(False, True, 1, 0, 1, 0) == INCOMPLETE
     engine.reset_core()
-    assert engine.column(True, False, 1, 0, 1, 0) == DISCARDED
+    assert engine.column(False, False, 1, 0, 1, 0) == DISCARDED
     assert not engine.framing_error and engine.column_count == 1
+
+    # a stripe start without a row start is an error during recovery too
+    assert engine.column(True, False, 1, 0, 1, 0) == DISCARDED
+    assert engine.framing_error
 
 
 def check_cases():
