@@ -124,6 +124,11 @@ module register_port (
     always @(posedge holding_clk)
         holding <= {confidence, texture, control_enable, wdata_pin[1:0], addr_pin[3:2], write_pin, start_status};
 
+    // the core may be sampling the holding register while the request or its acknowledge is up
+    always @(posedge cfg_clk)
+        if (start_config || start_status)
+            assert (!request && !acknowledge_sync);
+
     // host handshake. Completion only sets the acknowledge flop, so a core
     // reset that meets the edge either completes the access or leaves it waiting
     always @(posedge cfg_clk) begin
