@@ -318,6 +318,43 @@ cycle ``c``, the winner record has ``win_valid`` high in cycle
 ``c + 12 + 2P`` (16 at 4 lanes) and the left sums have ``lsum_valid`` high in
 cycle ``c + 6``.
 
+Size
+----
+
+``LANES`` sets the slice's size more than anything else. The first synthesis of
+the slice (flat Yosys mapping to ASAP7 LVT cells at the SS corner, before scan
+and repair) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cycles a column
+     - columns a second at 1.06 GHz
+     - slice cells
+   * - 2
+     - 4
+     - 265 M
+     - 29,300
+   * - 3
+     - 3
+     - 353 M
+     - 34,134
+   * - 4
+     - 2
+     - 530 M
+     - 38,950
+
+Two lanes come nearest the first estimate of 27,000 cells a slice, but only
+four lanes reach the throughput target of 530 M columns a second, so ``LANES``
+is 4. The planned size is corrected to about 39,000 cells a slice. The main
+contributors are the lanes with their multipliers (about 16,800 cells), the
+7-column window sums (8,600) and the column-sum update (6,900). The top's own
+logic comes to about 24,700 cells against the first estimate of 15,000, most
+of it in the merge with its spine registers (11,300) and the subpixel steps
+with their dividers (9,800). The engine then holds about 336,000 cells, against
+about 231,000 first estimated.
+
 Memories
 --------
 
