@@ -590,6 +590,20 @@ module stereo_engine_tb;
   logic [31:0] previous_rdata = 32'd0;
   bit cfg_quiet = 1'b1;
 
+  // core reset seen at the last two cfg_clk edges. A fall within 50 ps of an edge is not counted,
+  // because its order against the edge is arbitrary
+  real core_fall_time = -1000.0;
+  bit core_low_edge = 1'b0;
+  bit core_low_edge_before = 1'b0;
+
+  always @(negedge rst_core_n) begin
+    core_fall_time = $realtime;
+  end
+
+  function automatic bit needs_core(input bit write, input logic [7:0] address);
+    return address == STATUS || (!write && (address == COLUMN_COUNT || address == RESULT_COUNT || address == OVERRUN_COUNT));
+  endfunction
+
   always @(posedge cfg_clk) begin
     cfg_cycle = cfg_cycle + 1;
     if (bench_live) begin
@@ -611,6 +625,18 @@ module stereo_engine_tb;
           if (reg_ack && previous_ack && previous_req && reg_req && !previous_write && reg_rdata !== previous_rdata) begin
             error($sformatf("reg_rdata moved from %08h to %08h while reg_ack was high", previous_rdata, reg_rdata));
           end
+
+          // the acknowledge flop was set at the previous edge. A configuration write needs the core
+          // out of reset at that edge, and an access that the core serves at the edge before it
+          if (reg_ack && !previous_ack && reg_req) begin
+            if (reg_write && is_config(reg_addr) && core_low_edge) begin
+              error($sformatf("write of %02h acknowledged at a cfg_clk edge where rst_core_n was low", reg_addr));
+            end
+            if (needs_core(reg_write, reg_addr) && core_low_edge_before) begin
+              error($sformatf("access to %02h (write %b) acknowledged although rst_core_n was low a cfg_clk cycle before",
+                              reg_addr, reg_write));
+            end
+          end
         end
         cfg_quiet = 1'b0;
       end
@@ -619,6 +645,8 @@ module stereo_engine_tb;
     previous_req = reg_req;
     previous_write = reg_write;
     previous_rdata = reg_rdata;
+    core_low_edge_before = core_low_edge;
+    core_low_edge = !rst_core_n && $realtime - core_fall_time > 0.05;
   end
 
   // register host
@@ -1364,6 +1392,27 @@ module stereo_engine_tb;
     check_counters("after the register port resets");
   endtask
 
+  // leave a snapshot in the core that matches neither allowed outcome of the swept read
+  task automatic prime_snapshot(input logic [7:0] address, input logic [31:0] value_before);
+    logic [7:0] candidate [0:3];
+    logic [31:0] known;
+    logic [31:0] mask;
+    candidate[0] = STATUS;
+    candidate[1] = COLUMN_COUNT;
+    candidate[2] = OVERRUN_COUNT;
+    candidate[3] = RESULT_COUNT;
+    mask = address == STATUS ? 32'h3 : 32'hFFFF_FFFF;
+    for (integer c = 0; c < 4; c = c + 1) begin
+      known = candidate[c] == STATUS ? STATUS_LOADED | {31'd0, core_overruns > 0}
+              : candidate[c] == COLUMN_COUNT ? core_columns
+              : candidate[c] == RESULT_COUNT ? core_results : core_overruns;
+      if (candidate[c] != address && (known & mask) != 32'd0 && (known & mask) != (value_before & mask)) begin
+        expect_register(candidate[c], 32'hFFFF_FFFF, known, "read ahead of the sweep point");
+        return;
+      end
+    end
+  endtask
+
   // the read sweep meets a core reset in every core cycle of the transfer
   task automatic sweep_point(input bit write, input logic [7:0] address, input logic [31:0] data, input integer offset_cycles);
     logic [31:0] value_before;
@@ -1390,6 +1439,11 @@ module stereo_engine_tb;
              : address == OVERRUN_COUNT ? core_overruns : {30'd0, core_overruns > 0};
     if (address == STATUS && write) begin
       value_before = 32'd0;
+    end
+
+    // a read that the core serves as a configuration transfer returns the old snapshot
+    if (!write) begin
+      prime_snapshot(address, value_before);
     end
 
     asserted = 0.0;
