@@ -13,14 +13,6 @@ module engine_merge (
     // candidate: found, disparity, five availability bits, five scores
     localparam WIDTH = 117;
 
-    function right_wins;
-        input [WIDTH-1:0] left;
-        input [WIDTH-1:0] right;
-        begin
-            right_wins = right[116] && (!left[116] || $signed(right[62:42]) > $signed(left[62:42]));
-        end
-    endfunction
-
     // winner records at the spine, one group under each slice
     wire [7:0]    spine_found;
     wire [23:0]   spine_index;
@@ -113,6 +105,7 @@ module engine_merge (
             wire             best_clk;
             wire [WIDTH-1:0] left = candidate[WIDTH*(2*k) +: WIDTH];
             wire [WIDTH-1:0] right = candidate[WIDTH*(2*k+1) +: WIDTH];
+            wire             take_right = right[116] && (!left[116] || $signed(right[62:42]) > $signed(left[62:42]));
 
             clock_gate u_gate (
                 .clk(clk_core),
@@ -122,7 +115,7 @@ module engine_merge (
             );
 
             always @(posedge best_clk)
-                best <= right_wins(left, right) ? right : left;
+                best <= take_right ? right : left;
 
             assign level1[WIDTH*k +: WIDTH] = best;
         end
@@ -132,6 +125,7 @@ module engine_merge (
             wire             best_clk;
             wire [WIDTH-1:0] left = level1[WIDTH*(2*k) +: WIDTH];
             wire [WIDTH-1:0] right = level1[WIDTH*(2*k+1) +: WIDTH];
+            wire             take_right = right[116] && (!left[116] || $signed(right[62:42]) > $signed(left[62:42]));
 
             clock_gate u_gate (
                 .clk(clk_core),
@@ -141,7 +135,7 @@ module engine_merge (
             );
 
             always @(posedge best_clk)
-                best <= right_wins(left, right) ? right : left;
+                best <= take_right ? right : left;
 
             assign level2[WIDTH*k +: WIDTH] = best;
         end
@@ -156,8 +150,12 @@ module engine_merge (
         .gated_clk(level3_clk)
     );
 
+    wire [WIDTH-1:0] final_left = level2[WIDTH-1:0];
+    wire [WIDTH-1:0] final_right = level2[2*WIDTH-1:WIDTH];
+    wire             final_take_right = final_right[116] && (!final_left[116] || $signed(final_right[62:42]) > $signed(final_left[62:42]));
+
     always @(posedge level3_clk)
-        level3 <= right_wins(level2[WIDTH-1:0], level2[2*WIDTH-1:WIDTH]) ? level2[2*WIDTH-1:WIDTH] : level2[WIDTH-1:0];
+        level3 <= final_take_right ? final_right : final_left;
 
     assign disparity = level3[115:110];
     assign available = level3[109:105];
