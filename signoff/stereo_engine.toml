@@ -32,3 +32,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after placement"
+
+# In func mode the scan ports keep the share of the cycle that they have in shift (40%), so
+# that their paths stay timed although scan_en holds the chains still.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3772]
+output_ns = [0.0, 0.3772]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

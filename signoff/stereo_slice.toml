@@ -22,3 +22,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after placement"
+
+# Slice port budgets follow the top's pipeline: every slice port has a register at both
+# ends, each side keeps 40% of the cycle and the wire across the boundary gets 20%.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5658]
+output_ns = [0.0, 0.5658]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

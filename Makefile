@@ -1,0 +1,166 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+LEVEL ?= stereo_slice
+VARIANT ?= base
+THREADS ?= 8
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -exit
+
+ifeq ($(shell command -v jq),)
+$(error the flow reads design.json with jq, which is not installed)
+endif
+
+# sources: the level's own design file, else the top's, else every RTL file
+DESIGN_JSON := $(firstword $(wildcard designs/$(LEVEL).json) $(if $(filter $(LEVEL),$(shell jq -r .top design.json 2>/dev/null)),design.json))
+SOURCES := $(if $(DESIGN_JSON),$(shell jq -r '.files[]' $(DESIGN_JSON)),$(wildcard rtl/*.v))
+INCLUDES := $(if $(DESIGN_JSON),$(shell jq -r '.inc[]?' $(DESIGN_JSON)),rtl)
+
+# settings by level
+ifeq ($(LEVEL),stereo_slice)
+BUILD := build/stereo_slice
+FLOORPLAN_SCRIPT := flow/slice_floorplan.tcl
+PDN_SCRIPT := flow/slice_pdn.tcl
+LEVEL_SCRIPTS := flow/slice_settings.tcl flow/slice_pins.tcl flow/engine_settings.tcl
+SIGNAL_LAYERS := M2-M5
+CLOCK_LAYERS := M4-M5
+SCAN_CHAINS := clk_core 4
+UTILIZATION_RANGE := 53 70
+BLOCKS :=
+BLOCK_DIR :=
+else
+BUILD := build/stereo_engine$(if $(filter revb,$(VARIANT)),-revb)
+FLOORPLAN_SCRIPT := flow/engine_floorplan.tcl
+PDN_SCRIPT := flow/engine_pdn.tcl
+LEVEL_SCRIPTS := flow/engine_settings.tcl
+SIGNAL_LAYERS := M2-M7
+CLOCK_LAYERS := M4-M7
+SCAN_CHAINS := clk_core 2 cfg_clk 1
+UTILIZATION_RANGE := 70 85
+BLOCKS := stereo_slice
+BLOCK_DIR := build/stereo_slice
+endif
+BLOCK_LEF := $(foreach block,$(BLOCKS),$(BLOCK_DIR)/$(block).lef)
+BLOCK_VIEWS := $(foreach block,$(BLOCKS),slow $(BLOCK_DIR)/$(block)_slow.lib fast $(BLOCK_DIR)/$(block)_fast.lib)
+
+PERIOD_PS := 943
+SYNTH_VT := L
+SYNC_MODULES := synchronizer
+UTILIZATION := 0.54
+PLACE_DENSITY := 0.62
+MAX_UTILIZATION := 75
+SLVT_SHARE := 0.25
+CHAIN_LIMIT := 1500
+FLOW_SDC := constraints/$(LEVEL).sdc
+CHECK_STAGE ?= global_place
+
+export FLOW_DIR := flow
+export DESIGN := $(LEVEL)
+export OUT := $(BUILD)
+export PLATFORM_DIR THREADS VARIANT SOURCES INCLUDES PERIOD_PS SYNTH_VT SYNC_MODULES BLOCKS BLOCK_LEF BLOCK_VIEWS
+export FLOW_SDC UTILIZATION UTILIZATION_RANGE PLACE_DENSITY MAX_UTILIZATION SLVT_SHARE CHAIN_LIMIT
+export SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS CHECK_STAGE
+
+COMMON := flow/asap7.tcl flow/open.tcl $(FLOW_SDC)
+
+# A stage reruns when the content of its inputs or settings changes: its hash file is
+# rewritten only then, and the stage depends on the hash file alone.
+define hash
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth floorplan pdn scan global_place detail_place views check_floorplan flow_ci ci ci_bench ci_early_slice ci_early_engine clean_level FORCE
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+scan: $(BUILD)/scan.odb
+global_place: $(BUILD)/global_place.odb
+detail_place: $(BUILD)/detail_place.odb
+views: $(BUILD)/$(LEVEL).lef
+
+# synthesis
+$(BUILD)/hash/synth: $(SOURCES) flow/synth.tcl flow/asap7.tcl FORCE
+	$(call hash,$(PERIOD_PS) $(SYNTH_VT) $(SYNC_MODULES) $(BLOCKS) $(INCLUDES))
+
+$(BUILD)/synth.v: $(BUILD)/hash/synth
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	$(YOSYS) -q -l $(BUILD)/logs/synth.log -c flow/synth.tcl > /dev/null 2>&1 || { grep -m5 -i error $(BUILD)/logs/synth.log; false; }
+	@grep -A3 "Chip area" $(BUILD)/reports/synth_stat.txt
+
+# floorplan, macros and pins
+$(BUILD)/hash/floorplan: $(BUILD)/synth.v $(FLOORPLAN_SCRIPT) $(LEVEL_SCRIPTS) $(COMMON) $(BLOCK_LEF) FORCE
+	$(call hash,$(UTILIZATION) $(VARIANT))
+
+$(BUILD)/floorplan.odb: $(BUILD)/hash/floorplan
+	$(OPENROAD) $(FLOORPLAN_SCRIPT) 2>&1 | tee $(BUILD)/logs/floorplan.log > /dev/null
+
+# power grid
+$(BUILD)/hash/pdn: $(BUILD)/floorplan.odb $(PDN_SCRIPT) $(LEVEL_SCRIPTS) $(COMMON) FORCE
+	$(call hash,)
+
+$(BUILD)/pdn.odb: $(BUILD)/hash/pdn
+	$(OPENROAD) $(PDN_SCRIPT) 2>&1 | tee $(BUILD)/logs/pdn.log > /dev/null
+
+# scan flops
+$(BUILD)/hash/scan: $(BUILD)/pdn.odb flow/scan_swap.tcl $(COMMON) FORCE
+	$(call hash,)
+
+$(BUILD)/scan.odb: $(BUILD)/hash/scan
+	$(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(BUILD)/logs/scan.log > /dev/null
+
+# global placement, chains, port buffers and electrical repair
+$(BUILD)/hash/global_place: $(BUILD)/scan.odb flow/place.tcl flow/scan_stitch.tcl $(COMMON) FORCE
+	$(call hash,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(SCAN_CHAINS))
+
+$(BUILD)/global_place.odb: $(BUILD)/hash/global_place
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/global_place.log > /dev/null
+
+# legalization and setup repair
+$(BUILD)/hash/detail_place: $(BUILD)/global_place.odb flow/detail_place.tcl $(COMMON) FORCE
+	$(call hash,$(MAX_UTILIZATION) $(SLVT_SHARE))
+
+$(BUILD)/detail_place.odb: $(BUILD)/hash/detail_place
+	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/logs/detail_place.log > /dev/null
+
+# abstract and one Liberty view a corner, each corner in a session of its own
+$(BUILD)/hash/views: $(BUILD)/detail_place.odb flow/views.tcl $(COMMON) FORCE
+	$(call hash,)
+
+$(BUILD)/$(LEVEL).lef: $(BUILD)/hash/views
+	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_slow.log > /dev/null
+	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_fast.log > /dev/null
+
+# floorplan and scan targets on a placed database
+check_floorplan: $(BUILD)/$(CHECK_STAGE).odb
+	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log | grep -E "^(ok|FAIL|skip|floorplan check| {5})"
+
+# the slice through global placement, then its checks
+flow_ci:
+	$(MAKE) LEVEL=stereo_slice CHECK_STAGE=global_place check_floorplan
+
+# CI: the bench and mutants at both levels beside the slice's flow through global
+# placement, then the early sign-off of both levels and the floorplan check
+SIGNOFF ?= signoff
+CI_OUT := build/ci
+
+ci_bench:
+	$(SIGNOFF) run signoff/stereo_engine.toml --only lock,design,bench,mutants --out $(CI_OUT)/stereo_engine.bench
+	$(SIGNOFF) run signoff/stereo_slice.toml --only lock,design,bench --out $(CI_OUT)/stereo_slice.bench
+
+ci_early_slice: flow_ci
+	$(SIGNOFF) run signoff/stereo_slice.toml --early build/stereo_slice/global_place.odb --out $(CI_OUT)/stereo_slice.early
+
+ci_early_engine:
+	$(MAKE) LEVEL=stereo_engine synth
+	$(SIGNOFF) run signoff/stereo_engine.toml --early build/stereo_engine/synth.v --out $(CI_OUT)/stereo_engine.early
+
+ci:
+	$(MAKE) -j3 --output-sync=target ci_bench ci_early_slice ci_early_engine
+
+clean_level:
+	rm -rf $(BUILD)

@@ -1,0 +1,62 @@
+source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/engine_settings.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.27
+set track 0.048
+
+# slices, west to east in the order of their index
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "stereo_slice"} {
+        lappend slices [list [$inst getName] $inst]
+    }
+}
+set slices [lmap entry [lsort -dictionary -index 0 $slices] {lindex $entry 1}]
+if {[llength $slices] != $slice_count} {
+    error "expected $slice_count stereo_slice instances, found [llength $slices]"
+}
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+
+# Outline: the spine, the row of slices and a north margin give the height. The base width
+# holds the row west of its east strip at the base aspect ratio, and revision B drops the strip.
+set height [expr {ceil(($spine_height + $slice_height + $north_margin) / $row_height) * $row_height}]
+set row_length [expr {($west_margin + $slice_count * $slice_width + ($slice_count - 1) * $channel) / (1 - $east_strip)}]
+set base_width [expr {ceil(max($row_length, $base_aspect * $height) / $site_width) * $site_width}]
+set strip_edge [expr {floor($base_width * (1 - $east_strip) / $site_width) * $site_width}]
+set width [expr {$::env(VARIANT) eq "revb" ? $strip_edge : $base_width}]
+puts "engine outline [format %.3f $width] x [format %.3f $height] um ([format %.2f [expr {$width / $height}]] to 1), base width [format %.3f $base_width]"
+
+# two empty rows at the south and north edges keep the outer rails inside the die
+set margin [expr {2 * $row_height}]
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 $margin $width [expr {$height - $margin}]] \
+    -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+# slices on the M4 and M5 pitch, so that their pins meet the top's tracks
+set pitch [expr {floor(($slice_width + $channel) / $track) * $track}]
+set x [expr {ceil($west_margin / $track) * $track}]
+set y [expr {ceil($spine_height / $track) * $track}]
+foreach inst $slices {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $pitch}]
+}
+set row_end [expr {$x - $pitch + $slice_width}]
+if {$row_end > $strip_edge} {
+    error "the slices end at [format %.3f $row_end] um, east of the strip at [format %.3f $strip_edge] um"
+}
+
+# rows stop 1 um short of the slices, leaving 10 um of rows in each channel
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 1 -halo_width_y 1
+
+source $::env(FLOW_DIR)/engine_pins.tcl
+
+stage_report floorplan
+write_db $out/floorplan.odb
+write_verilog $out/floorplan.v
