@@ -439,6 +439,64 @@ confidence and subpixel registers. The configuration holding register in
 west pin and broadcast registers do reset. After a reset, no output
 depends on them before a valid bit that follows the reset sets.
 
+Floorplan
+---------
+
+Data enters at the west, the right stream runs east through the slices and
+results leave at the east, so the slices stand in one row with ``u_slice0`` at
+the west, above a spine along the south edge that holds the top's own logic.
+
+The slice is sized from its first synthesis. Its cells and macros cover
+10,874 um2 by their LEF areas, which at the planned 54% utilization needs a
+core of 20,140 um2. The height is the smallest that lets the row of eight
+slices, with channels of at most 12 um, a 6 um west margin, a 30 um spine and a
+4 um north margin, keep the top at 2.47 to 1 and clear of the east 6% strip.
+The core then has 990 rows (267.30 um) and is 75.384 um wide. The row count
+keeps the core's north edge on the M4 pitch, so the macro pins sit on tracks.
+An empty row at the south and north edges keeps the outer rails inside the
+die, so the die is 75.384 x 268.38 um.
+
+The macros stand in two stacks at the north. The west stack is mirrored (MY)
+and the east stack is unrotated, so the pins of both face the channel between
+them, where the lanes and the column-sum update are placed. The two halves of
+a bank share a chip enable and stand side by side, with bank 0 at the north
+edge. A 2 um halo around each macro is a hard placement blockage. The window,
+normalization and output logic fill the band south of the macros.
+
+The ``bc_``, reset, scan and clock pins, then the ``lsum_`` and ``win_`` pins,
+are spread along the south edge on M5, clear of the supply straps by at least
+0.12 um. The hop pins are on M4 between 4 and 76 um from the south edge, at
+equal heights on the west and east edges, so a hop crosses a channel straight.
+
+The top is 746.982 x 302.40 um (2.47 to 1). Revision B drops the east 6% and is
+702.162 x 302.40 um (2.32 to 1), so the two outlines lie about 3% either side
+of 2.4. The slices stand at y = 30 um, ``u_slice0`` at x = 6 um, on a pitch of
+87.36 um, which leaves channels of 11.976 um. The row ends at 692.90 um, 9.3 um
+west of the revision B edge, and nothing fixed lies east of it. The rectifier
+pins are on M6 at the west end of the spine and the result pins on M6 at its
+east end. The register-port pins are on M7 at the north edge, centred over the
+channel between ``u_slice3`` and ``u_slice4``. The clock, reset and test pins
+are on M7 at the middle of the south edge, and each slice's scan pins lie
+under the slice.
+
+Every slice port has a register at its far end, in the spine or in the next
+slice. Each side of a boundary keeps 40% of the cycle for its register and
+local wire, and the wire across gets the remaining 20%, so the slice's port
+budgets are 566 ps against the mean clock arrival in ``func`` and 6 ns in
+``shift``.
+
+Power
+-----
+
+The slice uses M1 to M5 alone: followpins on M1 and M2, and straps on M5
+(0.12 um wide, one VDD and VSS pair every 5.4 um) across the macros' M4 rails.
+The M5 straps are the slice's supply pins. The top adds straps on M5 and M6
+(5.4 um pitch), M7 (0.544 um, 10.8 um pitch) and a mesh on M8 and M9 (1.6 um,
+25 um pitch), whose M6 straps drop onto the slices' M5 straps. Vias from M6 to
+M7 use a cut pitch of 0.078 um and from M8 to M9 0.114 um, to keep the
+deck's via spacing. The 3% static drop of each rail is shared as 1% inside a
+slice and 2% at the top.
+
 Clocks and test
 ---------------
 
@@ -450,6 +508,17 @@ synchronizers.
 Every flop but the synchronizers is scanned. Each slice has four chains on
 ``clk_core``. The top has two chains on ``clk_core`` and one on ``cfg_clk``,
 so the engine has 35 chains. Chains never mix clocks and never end on a
-synchronizer's first stage. Clock gates are ``ICGx1`` cells behind the wrapper
+synchronizer's first stage. The flow stitches them by location: the flops of a
+clock are cut into strips of equal count, and each chain runs south to north
+through its strip in 5 um bands of alternating direction. A slice's chains
+hold 1,338 flops. The top's 4,414 scanned ``clk_core`` flops give its two
+chains 2,207 each, over the intended 1,500. Clock gates are ``ICGx1`` cells behind the wrapper
 ``clock_gate``, with ``SE`` on ``scan_en``. ``test_mode`` bypasses the reset
 synchronizers so that resets are controlled from their pins during test.
+
+OpenSTA passes no clock edge through an ``ICGx1`` whose ``SE`` is held at 1, so
+a shift-mode analysis that holds ``scan_en`` by case analysis alone could leave
+every gated flop unclocked and its chain hops untimed. The flow repairs with
+``scan_en`` free, and the final layout is timed in mode ``shift`` at both
+corners with its extracted parasitics. No scan flop may be left unclocked in
+that mode.

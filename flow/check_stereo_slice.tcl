@@ -104,3 +104,15 @@ foreach net [$block getNets] {
 }
 pass "routing layers within M5"
 puts "     outline [format %.3f $width] x [format %.3f $height] um"
+
+# both top outlines that this slice gives, each within 4% of 2.4 and on its own side of it
+source $::env(FLOW_DIR)/engine_settings.tcl
+lassign [engine_outline $width $height] base_width revb_width top_height
+foreach {revision top_width side} [list base $base_width 1 revb $revb_width -1] {
+    set ratio [expr {$top_width / $top_height}]
+    if {abs($ratio / 2.4 - 1) > 0.04 || $side * ($ratio - 2.4) < 0} {
+        fail "$revision outline [format %.2f $ratio] to 1, not within 4% of 2.4 on its side"
+    } else {
+        pass "$revision outline [format %.3f $top_width] x [format %.3f $top_height] um, [format %.2f $ratio] to 1"
+    }
+}

@@ -22,12 +22,7 @@ set slice_master [[lindex $slices 0] getMaster]
 set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 
-# Outline: the spine, the row of slices and a north margin give the height. The base width
-# holds the row west of its east strip at the base aspect ratio, and revision B drops the strip.
-set height [expr {ceil(($spine_height + $slice_height + $north_margin) / $row_height) * $row_height}]
-set row_length [expr {($west_margin + $slice_count * $slice_width + ($slice_count - 1) * $channel) / (1 - $east_strip)}]
-set base_width [expr {ceil(max($row_length, $base_aspect * $height) / $site_width) * $site_width}]
-set strip_edge [expr {floor($base_width * (1 - $east_strip) / $site_width) * $site_width}]
+lassign [engine_outline $slice_width $slice_height] base_width strip_edge height
 set width [expr {$::env(VARIANT) eq "revb" ? $strip_edge : $base_width}]
 puts "engine outline [format %.3f $width] x [format %.3f $height] um ([format %.2f [expr {$width / $height}]] to 1), base width [format %.3f $base_width]"
 

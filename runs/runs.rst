@@ -1,0 +1,74 @@
+Runs
+====
+
+Every figure in the project's documents comes from one of these runs. Timing
+is at the SS corner with scan flops, clock gates, 5% OCV and 28 ps setup
+uncertainty, with ideal clocks until a clock tree is built. Hold is at FF with
+ideal clocks. Overflow and DRC counts need global and detailed routing, which
+no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``bench-1``
+     - 7fe08d8
+     - stereo_engine
+     - RTL bench, 14 items pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``lanes-1``
+     - 7fe08d8
+     - stereo_slice
+     - synthesis at 2, 3 and 4 lanes
+     -
+     -
+     -
+     -
+     -
+     - 9,560, 10,200, 10,760 (cells)
+   * - ``slice-place-1``
+     - e2ca1fc
+     - stereo_slice
+     - detailed placement
+     - +1.0
+     - 0
+     - -4.1
+     - not routed
+     - not routed
+     - 20,232 (75.384 x 268.38 die)
+   * - ``top-place-1``
+     - before e2ca1fc
+     - stereo_engine
+     - detailed placement
+     - -292.5
+     - -1,479
+     - +9.3
+     - not routed
+     - not routed
+     - 225,887 (746.982 x 302.40 die)
+   * - ``top-place-2``
+     - e2ca1fc
+     - stereo_engine
+     - detailed placement
+     - -344.1
+     - -815.5
+     - +10.2
+     - not routed
+     - not routed
+     - 225,887 (746.982 x 302.40 die)
+
+Records: ``slice-place-1.rst``, ``top-place.rst``, ``lanes-1.rst``.

@@ -1,0 +1,46 @@
+top-place-1 and top-place-2: the top through detailed placement
+===============================================================
+
+The top was placed with the eight slices as hard macros from the placed
+slice's abstract and its Liberty views, each corner written in a session of
+its own. The outline is 746.982 x 302.40 um (2.47 to 1). The slices stand at
+y = 30 um, ``u_slice0`` at x = 6 um, on a pitch of 87.36 um, which leaves
+channels of 11.976 um. The row ends 9.3 um west of the revision B edge at
+702.16 um (2.32 to 1).
+
+In ``top-place-1`` every bad path started at ``rst_core_n``. The flow SDC
+bounded all paths from the reset to one core cycle, so the reset assertion
+into the broadcast registers failed by up to 36 ps, and the two reset gates on
+``pix_ready`` and ``res_valid`` failed by 292 and 251 ps. The reset assertion
+into the registers needs only to land within the 40 ns minimum reset, so
+``top-place-2`` gives it four core cycles and keeps one core cycle, output
+delays included, for the two gates. The merge tree's comparison function was
+also replaced by wires, because Yosys reported conflicting drivers on it.
+
+===================== ========= ========= ========= =========
+run                    WNS (ps)  TNS (ps)  hold (ps) cells
+===================== ========= ========= ========= =========
+top-place-1            -292.5    -1,479    +9.3      27,621
+top-place-2            -344.1    -815.5    +10.2     27,233
+===================== ========= ========= ========= =========
+
+In ``top-place-2`` only the two gates fail. The worst register path is from
+``scan_en`` into a slice at +4.1 ps, so the top's own logic meets 943 ps at
+placement. The gate path to ``pix_ready`` runs from the reset pin in the middle
+of the south edge through the test bypass of the reset synchronizer and five
+repeaters over about 350 um to the west edge::
+
+    rst_core_n (in)                      39.8
+    _44354_/Y (AND2x4_ASAP7_75t_SL)     201.0
+    place9705/Y (BUFx12f_ASAP7_75t_SL)  442.3
+    _46398_/Y (NOR2x2_ASAP7_75t_SL)     540.2
+    pix_ready (out)                     622.5   (top-place-1)
+    data required time                  330.0
+
+The 330 ps that the 613 ps output budget leaves is not enough for 350 um of
+wire to each end of the row. This is listed in ``signoff/pending``.
+
+The top's two ``clk_core`` chains hold 2,207 flops each (4,414 scanned flops in
+the top against the plan's 2,100 to 3,000), over the plan's 1,500. The
+``cfg_clk`` chain holds 110. The floorplan check fails on the chain length
+alone. The port list fixes 35 chains, so this is listed too.
