@@ -83,4 +83,7 @@ Not run yet
 
 Gate-level simulation, the scan shift simulation through every chain and the
 four-state Icarus simulation of the control outputs after reset need the routed
-netlist and are not run yet.
+netlist and are not run yet. Neither is the shift-mode timing of the final
+layout at both corners with extracted parasitics, which must show every scan
+flop clocked through its clock gate and the chain hops free of hold misses at
+the fast corner (review case S1, R9).
