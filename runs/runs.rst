@@ -71,4 +71,16 @@ no run has reached yet.
      - not routed
      - 225,887 (746.982 x 302.40 die)
 
-Records: ``slice-place-1.rst``, ``top-place.rst``, ``lanes-1.rst``.
+   * - ``top-place-3``
+     - b13da09 and a region (not kept)
+     - stereo_engine
+     - detailed placement
+     - -965.0
+     - -904,513
+     - +6.2
+     - not routed
+     - not routed
+     - 225,887 (746.982 x 302.40 die)
+
+Records: ``slice-place-1.rst``, ``top-place.rst`` (runs 1 to 3),
+``lanes-1.rst``.

@@ -44,3 +44,30 @@ The top's two ``clk_core`` chains hold 2,207 flops each (4,414 scanned flops in
 the top against the plan's 2,100 to 3,000), over the plan's 1,500. The
 ``cfg_clk`` chain holds 110. The floorplan check fails on the chain length
 alone. The port list fixes 35 chains, so this is listed too.
+
+top-place-3: the core reset synchronizer beside its pin
+-------------------------------------------------------
+
+In ``top-place-2`` the placer had put ``u_reset_sync_core`` at the north edge
+(y = 293 um), next to the register port, so the reset went north from its pin
+and back south before it reached either gate. ``top-place-3`` kept the
+synchronizer in a 20 x 8 um region beside the pin (it landed at y = 7.6 um).
+The gates got worse, not better:
+
+===================== ========================= ==========================
+path                   top-place-2 (ps)          top-place-3 (ps)
+===================== ========================= ==========================
+rst_core_n to pix_ready -344.1                   -556.4
+scan_en to register port (max delay) +4.1        -965.0
+===================== ========================= ==========================
+
+The pin's input buffer still fed the register port's copy of the core reset
+synchronizer at the north edge (y = 240 um), so the pin net kept its long
+branch, and the ``NOR2`` gate of ``pix_ready`` was placed beside the
+synchronizer, leaving 300 ps of repeaters to the west pin. The scan enable's
+tree also grew into a chain of 16 repeaters toward the register port, where the
+flow SDC bounds it to one core cycle. The region was taken out again, and the
+next attempt must place the two output gates at their pins and give the reset
+net a layer above M5, which only global routing can judge. ``top-place-3`` was
+run on the commit after b13da09 with the region added to
+``flow/engine_floorplan.tcl``, and that change was not kept.
