@@ -1,0 +1,185 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+from cell_models import write_models
+
+MARGIN = 200
+MATCH_BITS = 100
+
+
+def fail(message):
+    print(f"FAIL {message}")
+    print("scan shift check: FAIL")
+    sys.exit(1)
+
+
+def read_chains(path):
+    chains = {}
+    with open(path) as report:
+        for line in report:
+            if not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 6 or fields[0] != "chain" or not fields[1].isdigit() or not fields[3].isdigit():
+                fail(f"unparsed line in {path}: {line.strip()}")
+            chains[int(fields[1])] = (fields[2], int(fields[3]))
+    return chains
+
+
+def instances(netlist):
+    text = open(netlist).read()
+    for match in re.finditer(r"^ (\w+) +(\S+) +\((.*?)\);$", text, re.M | re.S):
+        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
+        yield match.group(1), match.group(2), pins
+
+
+def bits(expression):
+    return [name.strip() for name in expression.strip().strip("{}").split(",")]
+
+
+# Chains through the slices have the length of the slice chain that they reach through
+# buffers and inverters, with one inversion for each inverter on the way.
+def slice_chains(netlist, slice_lengths):
+    drivers = {}
+    blocks = []
+    for cell, name, pins in instances(netlist):
+        if re.match(r"(BUF|INV)x", cell):
+            drivers[pins["Y"].strip()] = (pins["A"].strip(), cell.startswith("INV"))
+        elif cell == "stereo_slice":
+            blocks.append((name, bits(pins["scan_in"])[::-1], bits(pins["scan_out"])[::-1]))
+
+    def source(net):
+        inversions = 0
+        while net in drivers:
+            net, inverted = drivers[net]
+            inversions += inverted
+        return net, inversions
+
+    expected = {}
+    for name, inputs, outputs in blocks:
+        for index, net in enumerate(inputs):
+            port, into = source(net)
+            found = re.fullmatch(r"scan_in\[(\d+)\]", port)
+            if not found:
+                fail(f"{name} scan_in[{index}] comes from {port}, not a scan_in port")
+            chain = int(found.group(1))
+            if index not in slice_lengths:
+                fail(f"the slice's chain report has no chain {index}")
+            port, out_of = source(f"scan_out[{chain}]")
+            if port != outputs[index]:
+                fail(f"scan_out[{chain}] comes from {port}, not {name} scan_out[{index}]")
+            expected[chain] = (f"{name}[{index}]", slice_lengths[index][1], into + out_of)
+    return expected
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=["stereo_slice", "stereo_engine"])
+    parser.add_argument("--build", help="the level's build folder, build/LEVEL by default")
+    parser.add_argument("--netlist", help="another netlist in place of BUILD/detail_place.v")
+    parser.add_argument("--slice-build", default="build/stereo_slice")
+    parser.add_argument("--work", default="build/own_checks")
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+    started = time.time()
+
+    build = args.build or f"build/{args.level}"
+    netlist = args.netlist or f"{build}/detail_place.v"
+    report = f"{build}/reports/scan_chains.txt"
+    slice_netlist = f"{args.slice_build}/detail_place.v"
+    slice_report = f"{args.slice_build}/reports/scan_chains.txt"
+    needed = [netlist, report, "tests/scan_shift_tb.v"]
+    if args.level == "stereo_engine":
+        needed += [slice_netlist, slice_report]
+    for path in needed:
+        if not os.path.exists(path):
+            fail(f"missing {path}")
+    for tool in ("verilator", "yosys"):
+        if not shutil.which(tool):
+            fail(f"{tool} not found")
+
+    # the flow may rewrite its outputs meanwhile, so the check reads copies
+    work = os.path.join(args.work, f"scan_{args.level}")
+    os.makedirs(work, exist_ok=True)
+    netlist = shutil.copy(netlist, os.path.join(work, "netlist.v"))
+    report = shutil.copy(report, os.path.join(work, "scan_chains.txt"))
+    if args.level == "stereo_engine":
+        slice_netlist = shutil.copy(slice_netlist, os.path.join(work, "slice_netlist.v"))
+        slice_report = shutil.copy(slice_report, os.path.join(work, "slice_chains.txt"))
+
+    ports = re.search(r"^ input \[(\d+):0\] scan_in;", open(netlist).read(), re.M)
+    if not ports:
+        fail(f"no scan_in port in {netlist}")
+    count = int(ports.group(1)) + 1
+    expected = {chain: (clock, length, 0) for chain, (clock, length) in read_chains(report).items()}
+    if args.level == "stereo_engine":
+        expected.update(slice_chains(netlist, read_chains(slice_report)))
+    if sorted(expected) != list(range(count)):
+        fail(f"{count} scan ports, but chains {sorted(expected)} are known")
+
+    # build and run the bench with the netlist and the kit's cells
+    cycles = max(length for _, length, _ in expected.values()) + MARGIN
+    sources = [write_models(os.path.join(work, "cells.v")), netlist, "tests/scan_shift_tb.v"]
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", "scan_shift_tb", f"-GCHAINS={count}", f"-GCYCLES={cycles}",
+               "-j", str(args.threads), "--Mdir", os.path.join(work, "obj"), "-o", "sim"]
+    if args.level == "stereo_engine":
+        # one copy of the slice's model serves every instance
+        config = os.path.join(work, "slice.vlt")
+        with open(config, "w") as vlt:
+            vlt.write('`verilator_config\nno_inline -module "stereo_slice"\n')
+        command += ["-DENGINE", config]
+        sources.insert(1, slice_netlist)
+    shutil.rmtree(os.path.join(work, "obj"), ignore_errors=True)
+    try:
+        with open(os.path.join(work, "build.log"), "w") as log:
+            built = subprocess.run(command + sources, stdout=log, stderr=subprocess.STDOUT, timeout=1800)
+        if built.returncode:
+            fail(f"verilator stopped, see {work}/build.log")
+        simulated = subprocess.run([os.path.join(work, "obj", "sim")], capture_output=True, text=True, timeout=1200)
+    except subprocess.TimeoutExpired as timeout:
+        fail(f"time-out: {' '.join(timeout.cmd)[:80]}")
+    with open(os.path.join(work, "sim.log"), "w") as log:
+        log.write(simulated.stdout + simulated.stderr)
+
+    # every scan_out must give back the scan_in stream exactly a chain's length later
+    inputs, outputs = [], []
+    for line in simulated.stdout.splitlines():
+        if line.startswith("I ") and len(line) == count + 2:
+            inputs.append(line[2:])
+        elif line.startswith("O ") and len(line) == count + 2:
+            outputs.append(line[2:])
+        elif line != "DONE" and not line.startswith("- ") and "fakeram_256x128" not in line:
+            fail(f"unparsed line in {work}/sim.log: {line[:80]}")
+    if len(inputs) != cycles or len(outputs) != cycles or simulated.returncode:
+        fail(f"simulation ended after {len(inputs)} of {cycles} cycles, see {work}/sim.log")
+
+    failures = 0
+    flip = str.maketrans("01", "10")
+    for chain in range(count):
+        where, length, inversions = expected[chain]
+        sent = "".join(vector[count - 1 - chain] for vector in inputs)
+        seen = "".join(vector[count - 1 - chain] for vector in outputs)
+        inverted = sent.translate(flip)
+        lags = [lag for lag in range(1, cycles - MATCH_BITS + 1)
+                if seen[lag:] == ((inverted if (lag + inversions) % 2 else sent)[:cycles - lag])]
+        if lags == [length]:
+            print(f"ok   chain {chain} {where}: {length} flops")
+        else:
+            failures += 1
+            found = ", ".join(map(str, lags)) if lags else "no pattern at any length"
+            print(f"FAIL chain {chain} {where}: {length} flops expected, shifted through {found}")
+
+    print(f"{count} chains, {cycles} shift cycles, {time.time() - started:.0f} s")
+    print(f"scan shift check: {'FAIL' if failures else 'PASS'}")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
