@@ -73,7 +73,7 @@ define hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn scan global_place detail_place views check_floorplan flow_ci ci ci_bench ci_early_slice ci_early_engine clean_level FORCE
+.PHONY: synth floorplan pdn scan global_place detail_place cts global_route detail_route final views picture check_floorplan check_scan_shift check_xstate flow_ci ci ci_bench ci_early_slice ci_early_engine clean_level FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -81,6 +81,10 @@ pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
 global_place: $(BUILD)/global_place.odb
 detail_place: $(BUILD)/detail_place.odb
+cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
+detail_route: $(BUILD)/detail_route.odb
+final: $(BUILD)/final.odb $(BUILD)/final.gds
 views: $(BUILD)/$(LEVEL).lef
 
 # synthesis
@@ -127,6 +131,58 @@ $(BUILD)/hash/detail_place: $(BUILD)/global_place.odb flow/detail_place.tcl $(CO
 $(BUILD)/detail_place.odb: $(BUILD)/hash/detail_place
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/logs/detail_place.log > /dev/null
 
+# clock tree, then setup and hold repair against the built tree
+$(BUILD)/hash/cts: $(BUILD)/detail_place.odb flow/cts.tcl $(COMMON) FORCE
+	$(call hash,$(MAX_UTILIZATION) $(SLVT_SHARE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(BUILD)/cts.odb: $(BUILD)/hash/cts
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log > /dev/null
+
+# global route with repair on its parasitics
+$(BUILD)/hash/global_route: $(BUILD)/cts.odb flow/global_route.tcl flow/clock_report.tcl $(COMMON) FORCE
+	$(call hash,$(MAX_UTILIZATION) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(BUILD)/global_route.odb: $(BUILD)/hash/global_route
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/global_route.log > /dev/null
+
+# detailed route and antenna check
+$(BUILD)/hash/detail_route: $(BUILD)/global_route.odb flow/detail_route.tcl $(COMMON) FORCE
+	$(call hash,$(SIGNAL_LAYERS))
+
+$(BUILD)/detail_route.odb: $(BUILD)/hash/detail_route
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/detail_route.log > /dev/null
+
+# fill, then the final database, DEF and netlist
+$(BUILD)/hash/final: $(BUILD)/detail_route.odb flow/finish.tcl flow/clock_report.tcl $(COMMON) FORCE
+	$(call hash,)
+
+$(BUILD)/final.odb: $(BUILD)/hash/final
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/final.log > /dev/null
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+# GDS from the DEF through a run-time copy of the kit's KLayout technology, whose LEF paths
+# count from the DEF's folder; the SRAM has no layout of its own
+FLOW_HOME ?= /opt/orfs/flow
+KLAYOUT ?= klayout
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(BLOCK_LEF)
+STREAM_GDS := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(foreach block,$(BLOCKS),$(BLOCK_DIR)/final.gds)
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(STREAM_LEFS),<lef-files>$(shell realpath -m --relative-to=$(BUILD) $(lef))</lef-files>)|' $< > $@
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt $(STREAM_GDS)
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD)/final.def \
+	    -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log > /dev/null
+
+# a hardened block's abstract and timing views come from its own build
+ifneq ($(BLOCKS),)
+$(BLOCK_LEF): FORCE
+	$(MAKE) LEVEL=stereo_slice views
+endif
+
 # abstract and one Liberty view a corner, each corner in a session of its own
 $(BUILD)/hash/views: $(BUILD)/detail_place.odb flow/views.tcl $(COMMON) FORCE
 	$(call hash,)
@@ -164,3 +220,16 @@ ci:
 
 clean_level:
 	rm -rf $(BUILD)
+
+# layout picture of the placed level for runs/
+picture: $(BUILD)/detail_place.odb flow/picture.tcl flow/picture.py
+	PICTURE_ODB=$(BUILD)/detail_place.odb PICTURE_BOXES=$(BUILD)/picture.boxes $(OPENROAD) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	python3 flow/picture.py $(BUILD)/picture.boxes runs/$(LEVEL)$(if $(filter revb,$(VARIANT)),-revb)_placed.png $(if $(filter stereo_slice,$(LEVEL)),150,720)
+
+# scan shift through every chain of the placed netlist, the top with the slice netlists inside
+check_scan_shift: $(BUILD)/detail_place.odb
+	python3 flow/check_scan_shift.py $(LEVEL) --build $(BUILD) --threads $(THREADS) 2>&1 | tee $(BUILD)/logs/check_scan_shift.log
+
+# four-state simulation of the top's control outputs through both resets
+check_xstate: build/stereo_engine$(if $(filter revb,$(VARIANT)),-revb)/detail_place.odb
+	python3 flow/check_xstate.py --netlist $(<D)/detail_place.v 2>&1 | tee $(<D)/logs/check_xstate.log

@@ -460,7 +460,8 @@ The macros stand in two stacks at the north. The west stack is mirrored (MY)
 and the east stack is unrotated, so the pins of both face the channel between
 them, where the lanes and the column-sum update are placed. The two halves of
 a bank share a chip enable and stand side by side, with bank 0 at the north
-edge. A 2 um halo around each macro is a hard placement blockage. The window,
+edge and bank 1 0.96 um (20 M4 tracks) below it. Abutted, bank 0's lowest pin
+lay 0.048 um above the shared edge and could not be reached by the router. A 2 um halo around each macro is a hard placement blockage. The window,
 normalization and output logic fill the band south of the macros.
 
 The ``bc_``, reset, scan and clock pins, then the ``lsum_`` and ``win_`` pins,

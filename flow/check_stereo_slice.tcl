@@ -58,7 +58,7 @@ foreach inst $srams {
         fail "SRAM [$inst getName] is $orient, its pins must face the channel ($want)"
     }
     set from_top [expr {[$core yMax] - [$box yMax]}]
-    if {$from_top != 0 && $from_top != [$box getDY]} {
+    if {$from_top != 0 && $from_top != [$box getDY] + round($bank_gap * $dbu)} {
         fail "SRAM [$inst getName] is not in the north stack"
     }
 }

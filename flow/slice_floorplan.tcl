@@ -55,7 +55,7 @@ set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu
 set level 0
 foreach pair $rows_of_macros {
     incr level
-    set y [expr {$core_top - $level * $macro_height}]
+    set y [expr {$core_top - $level * $macro_height - ($level - 1) * $bank_gap}]
     lassign [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $pair] west east
     # the west stack is mirrored so that its pins face the channel
     place_macro -macro_name [$west getName] -location [list 0 $y] -orientation MY

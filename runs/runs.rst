@@ -5,7 +5,8 @@ Every figure in the project's documents comes from one of these runs. Timing
 is at the SS corner with scan flops, clock gates, 5% OCV and 28 ps setup
 uncertainty, with ideal clocks until a clock tree is built. Hold is at FF with
 ideal clocks. Overflow and DRC counts need global and detailed routing, which
-no run has reached yet.
+only ``slice-route-1`` has reached; its timing is sign-off's, with extracted
+parasitics and a built clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -82,5 +83,16 @@ no run has reached yet.
      - not routed
      - 225,887 (746.982 x 302.40 die)
 
-Records: ``slice-place-1.rst``, ``top-place.rst`` (runs 1 to 3),
-``lanes-1.rst``.
+   * - ``slice-route-1``
+     - b13da09 and the first back-end scripts
+     - stereo_slice
+     - GDS, sign-off timing and layout
+     - +19.8
+     - 0
+     - -3.8
+     - 0
+     - 2
+     - 20,232 (75.384 x 268.38 die)
+
+Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``top-place.rst`` (runs
+1 to 3), ``lanes-1.rst``.

@@ -6,7 +6,7 @@ patience = 4
 variant = "base"
 
 [files]
-synth = "build/stereo_engine/1_synth.v"
+synth = "build/stereo_engine/synth.v"
 odb = "build/stereo_engine/final.odb"
 gds = "build/stereo_engine/final.gds"
 

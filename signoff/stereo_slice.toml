@@ -2,7 +2,7 @@ include = "signoff/stereo_slice.limits.toml"
 design = "designs/stereo_slice.json"
 
 [files]
-synth = "build/stereo_slice/1_synth.v"
+synth = "build/stereo_slice/synth.v"
 odb = "build/stereo_slice/final.odb"
 gds = "build/stereo_slice/final.gds"
 
