@@ -14,6 +14,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# The reset gates on pix_ready and res_valid are reached through the asynchronous set of
+# their synchronizers, which the timer only follows when told to.
+set sta_preset_clear_arcs_enabled 1
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -60,6 +64,11 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # on their fanout.
 set_input_delay {*}$core_outside -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
+# scan_en changes only between shift and capture, while the chains stand still, so it is
+# bounded like test_mode rather than timed against the core clock. It has no hold relation
+# to either clock. Both sign-off modes hold it by case analysis.
+set_max_delay $cfg_period -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 # test_mode reaches both domains and their handshake outputs through the reset bypass, so
 # it is bounded like the register port's reset rather than timed against either clock
 set_max_delay $cfg_period -ignore_clock_latency -from [get_ports test_mode]
@@ -71,8 +80,11 @@ set_false_path -hold -from [get_ports test_mode]
 # 40 ns minimum reset.
 set_max_delay [expr {4 * $core_period}] -ignore_clock_latency -from [get_ports rst_core_n]
 # The reset gates on pix_ready and res_valid must drop them in time for the next edge
-# outside, so these two paths keep one core cycle, output delays included.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports {pix_ready res_valid}]
+# outside, so the reset's way through their own synchronizers keeps one core cycle, output
+# delays included. Through the test bypass it reaches the gates only in test, where it is
+# static, and keeps the four-cycle bound above.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] \
+    -through [get_pins {u_reset_sync_ready.u_stage1/QN u_reset_sync_result.u_stage1/QN}] -to [get_ports {pix_ready res_valid}]
 # reset assertion has no hold relation to the clock
 set_false_path -hold -from [get_ports rst_core_n]
 # the register port's reset, bounded to one cfg_clk cycle

@@ -17,6 +17,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # scan shift: every chain shifts and test bypasses are on
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 
+# The reset gates on pix_ready and res_valid are reached through the asynchronous set of
+# their synchronizers, which the timer only follows when told to.
+set sta_preset_clear_arcs_enabled 1
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

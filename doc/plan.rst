@@ -423,6 +423,15 @@ it, because ASAP7 scan flops have no asynchronous reset. The slices get
 its reset in the gate's enable, so the group is cleared while no column
 arrives.
 
+``pix_ready`` and ``res_valid`` leave the west and east ends of the outline,
+about 350 um from the reset pin on either side, and each reset gate must drop
+its output within one core cycle less the 613 ps output budget. Each gate
+therefore has a ``clk_core`` reset synchronizer of its own, placed with the
+gate beside its pin, and the shared synchronizer drives only the registers.
+The copies release on the same edge as the shared one, or one cycle apart
+after a metastable release, which the gates never show, because the ready
+and valid registers are still low from the reset then.
+
 Each reset's minimum length is 40 ns, four ``cfg_clk`` periods. That covers
 two ``cfg_clk`` edges for the register port's synchronous resets, the
 ``clk_core`` pipeline (42 cycles at 943 ps against the 4 cycles that the reset

@@ -52,6 +52,70 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 source $::env(FLOW_DIR)/engine_pins.tcl
 
+# The reset gates on pix_ready and res_valid and their own reset synchronizers are fixed
+# beside their pins. The reset crosses half the outline from its pin to each of them and
+# must drop the handshake within one core cycle less the 613 ps output budget.
+set core [$block getCoreArea]
+set site [expr {round($site_width * $dbu)}]
+set row [expr {round($row_height * $dbu)}]
+set inset [expr {round(3.0 * $dbu)}]
+foreach {port synchronizer} {pix_ready u_reset_sync_ready res_valid u_reset_sync_result} {
+    set term [$block findBTerm $port]
+    lassign [$term getFirstPinLocation] found pin_x pin_y
+
+    # the gate's cone back to the first registers, then the synchronizer
+    set cells {}
+    set nets [list [$term getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set inputs {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isOutputSignal] || [[$inst getMaster] isSequential] || $inst in $cells} continue
+                lappend cells $inst
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend inputs [$input getNet]
+                    }
+                }
+            }
+        }
+        set nets $inputs
+    }
+    foreach inst [$block getInsts] {
+        if {[string match "${synchronizer}.*" [$inst getName]]} {
+            lappend cells $inst
+        }
+    }
+    if {[llength $cells] < 4} {
+        error "found only [llength $cells] cells of the $port reset gate"
+    }
+
+    # side by side in the row of the pin, from the edge inward
+    set y [expr {[$core yMin] + (($pin_y - [$core yMin]) / $row) * $row}]
+    set total 0
+    # the test bypass term that both gates share stays with the first
+    set cells [lmap inst $cells {expr {[$inst getPlacementStatus] eq "FIRM" ? [continue] : $inst}}]
+    # a gap after each cell leaves room for the sizes that timing repair may choose
+    set gap [expr {20 * $site}]
+    foreach inst $cells {
+        incr total [expr {[[$inst getMaster] getWidth] + $gap}]
+    }
+    if {$pin_x < [$core xMax] / 2} {
+        set x [expr {[$core xMin] + $inset}]
+    } else {
+        set x [expr {[$core xMax] - $inset - $total}]
+    }
+    set x [expr {($x / $site) * $site}]
+    foreach inst $cells {
+        $inst setOrient [expr {(($y - [$core yMin]) / $row) % 2 ? "MX" : "R0"}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        puts "$port: [$inst getName] ([[$inst getMaster] getName]) at [format %.3f [expr {$x / double($dbu)}]] [format %.3f [expr {$y / double($dbu)}]]"
+        incr x [expr {[[$inst getMaster] getWidth] + $gap}]
+    }
+}
+
 stage_report floorplan
 write_db $out/floorplan.odb
 write_verilog $out/floorplan.v

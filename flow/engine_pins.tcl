@@ -59,11 +59,17 @@ foreach name $names {
     set along [expr {$along + 0.64}]
 }
 
-# clock and resets in the middle of the south edge, each slice's scan ports under its own
+# clock and test pins in the middle of the south edge, each slice's scan ports under its own
 edge_pin clk_core south $middle
-foreach name {rst_core_n scan_en test_mode} {
+foreach name {scan_en test_mode} {
     edge_pin $name south $middle
 }
+
+# The core reset stands under the channel west of u_slice3. Its gates leave 330 ps for the
+# path to pix_ready on the west edge and 518 ps for the path to res_valid on the east edge,
+# so the pin is set where both have about the same margin.
+set reset_along [expr {[lindex [[lindex $slices 3] getOrigin] 0] / double($dbu) - $channel / 2}]
+edge_pin rst_core_n south $reset_along
 foreach name [concat [port_names scan_in*] [port_names scan_out*]] {
     set net [[$block findBTerm $name] getNet]
     set along $middle

@@ -3,6 +3,7 @@ module engine_framing #(
 ) (
     input  wire       clk_core,
     input  wire       rst_n,
+    input  wire       gate_rst_n,
     input  wire       scan_en,
     input  wire       run,
     input  wire       pix_valid,
@@ -46,8 +47,9 @@ module engine_framing #(
         end
     end
 
-    // the register drops with its next edge, so the reset also gates the pin
-    assign pix_ready = ready & rst_n;
+    // The register drops only with its next edge, so the reset also gates the pin. The gate
+    // has a reset synchronizer of its own beside the pin, because the shared one is 350 um away.
+    assign pix_ready = ready & gate_rst_n;
 
     // west pin registers
     reg       valid_pin;

@@ -3,6 +3,7 @@ module engine_result #(
 ) (
     input  wire               clk_core,
     input  wire               rst_n,
+    input  wire               gate_rst_n,
     input  wire               scan_en,
     input  wire               column_valid,
     input  wire               column_kept,
@@ -55,7 +56,7 @@ module engine_result #(
             valid <= line_valid[LATENCY-1];
     end
 
-    assign res_valid = valid & rst_n;
+    assign res_valid = valid & gate_rst_n;
 
     clock_gate u_gate_data (
         .clk(clk_core),

@@ -52,6 +52,26 @@ module stereo_engine (
         .rst_out_n(core_rst_n)
     );
 
+    // Copies for the reset gates on pix_ready and res_valid, placed at their pins at opposite
+    // ends of the outline. Their release may differ from the core's by a cycle, which the
+    // gates never see, because both registers are still low from the reset then.
+    wire ready_rst_n;
+    wire result_rst_n;
+
+    reset_synchronizer u_reset_sync_ready (
+        .clk(clk_core),
+        .rst_in_n(rst_core_n),
+        .test_mode(test_mode),
+        .rst_out_n(ready_rst_n)
+    );
+
+    reset_synchronizer u_reset_sync_result (
+        .clk(clk_core),
+        .rst_in_n(rst_core_n),
+        .test_mode(test_mode),
+        .rst_out_n(result_rst_n)
+    );
+
     // the register port's own view of the core reset
     reset_synchronizer u_reset_sync_core_cfg (
         .clk(cfg_clk),
@@ -137,6 +157,7 @@ module stereo_engine (
     ) u_framing (
         .clk_core(clk_core),
         .rst_n(core_rst_n),
+        .gate_rst_n(ready_rst_n),
         .scan_en(scan_en),
         .run(enable & loaded),
         .pix_valid(pix_valid),
@@ -460,6 +481,7 @@ module stereo_engine (
     ) u_result (
         .clk_core(clk_core),
         .rst_n(core_rst_n),
+        .gate_rst_n(result_rst_n),
         .scan_en(scan_en),
         .column_valid(column_valid),
         .column_kept(column_kept),

@@ -71,3 +71,54 @@ next attempt must place the two output gates at their pins and give the reset
 net a layer above M5, which only global routing can judge. ``top-place-3`` was
 run on the commit after b13da09 with the region added to
 ``flow/engine_floorplan.tcl``, and that change was not kept.
+
+top-place-4: own synchronizers for the reset gates
+---------------------------------------------------
+
+Reading ``top-place-2`` again showed that its failing paths ran through the
+test bypass of the shared core reset synchronizer. The functional path, through
+the synchronizer's asynchronous set, was not timed at all, because OpenSTA
+follows preset and clear arcs only when ``sta_preset_clear_arcs_enabled`` is
+set. With that set, and the old netlist, the functional path to ``pix_ready``
+read -187.5 ps and the one to ``res_valid`` -26.3 ps (``res_valid`` has the
+result link's 425 ps output budget, so 518 ps from the reset).
+
+Three changes went into ``top-place-4``:
+
+* The RTL gives each of the two gates a ``clk_core`` reset synchronizer of its
+  own (``u_reset_sync_ready``, ``u_reset_sync_result``), and the floorplan fixes
+  each gate's cells and its synchronizer beside the pin. The shared
+  synchronizer now drives only the registers.
+* The core reset pin moved from the middle of the south edge to the channel
+  west of ``u_slice3``, so that the path with the smaller budget is the shorter.
+* The three SDCs set ``sta_preset_clear_arcs_enabled``, and the flow SDC keeps
+  the one-cycle bound on the way through the gates' own synchronizers. Through
+  the test bypass, which both copies share, the reset keeps the four-cycle bound
+  of the other reset paths.
+
+The flow SDC also bounds ``scan_en`` like ``test_mode`` (10 ns, no hold
+relation). Timed against ``clk_core`` with zero input delay it had cost -224 ps
+into the slices' ``scan_en`` pins in an intermediate placement, although both
+sign-off modes hold it by case analysis.
+
+===================================== ============ ============
+path (SS, placement parasitics)        top-place-2  top-place-4
+===================================== ============ ============
+rst_core_n to pix_ready (330 ps)       not timed    +8.3
+rst_core_n to res_valid (518 ps)       not timed    +6.7
+worst setup, every path                -344.1       +1.5
+worst hold (FF)                        +10.2        +10.2
+===================================== ============ ============
+
+The path to ``pix_ready`` after the change::
+
+    rst_core_n (in)                                   12.3
+    wire468/Y (BUFx16f_ASAP7_75t_L)                   68.4
+    wire7244/Y (BUFx16f_ASAP7_75t_SL)                153.0
+    u_reset_sync_ready.u_stage1/QN (DFFASRHQNx1)     258.0
+    _46943_/Y (AOI21x1_ASAP7_75t_SL)                 294.0
+    pix_ready (out)                                  321.7
+    data required time                               330.0
+
+The run used the placed slice's views, whose clock has no tree, so paths into
+and out of the slices are estimates until the routed slice's views are in.
