@@ -42,8 +42,9 @@ UTILIZATION_RANGE := 70 85
 BLOCKS := stereo_slice
 BLOCK_DIR := build/stereo_slice
 endif
-BLOCK_LEF := $(foreach block,$(BLOCKS),$(BLOCK_DIR)/$(block).lef)
-BLOCK_VIEWS := $(foreach block,$(BLOCKS),slow $(BLOCK_DIR)/$(block)_slow.lib fast $(BLOCK_DIR)/$(block)_fast.lib)
+BLOCK_LEF := $(foreach block,$(BLOCKS),$(BLOCK_DIR)/views/$(block).lef)
+BLOCK_VIEWS := $(foreach block,$(BLOCKS),slow $(BLOCK_DIR)/views/$(block)_slow.lib fast $(BLOCK_DIR)/views/$(block)_fast.lib)
+BLOCK_LIBS := $(filter-out slow fast,$(BLOCK_VIEWS))
 
 PERIOD_PS := 943
 SYNTH_VT := L
@@ -73,7 +74,7 @@ define hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn scan global_place detail_place cts global_route detail_route final views picture check_floorplan check_scan_shift check_xstate flow_ci ci ci_bench ci_early_slice ci_early_engine clean_level FORCE
+.PHONY: synth floorplan pdn scan global_place detail_place cts global_route detail_route eco final views picture check_floorplan check_scan_shift check_xstate flow_ci ci ci_bench ci_early_slice ci_early_engine signoff check_floorplan_final check_scan_shift_final clean_level FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -84,8 +85,9 @@ detail_place: $(BUILD)/detail_place.odb
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
-views: $(BUILD)/$(LEVEL).lef
+views: $(BUILD)/views/$(LEVEL).lef
 
 # synthesis
 $(BUILD)/hash/synth: $(SOURCES) flow/synth.tcl flow/asap7.tcl FORCE
@@ -97,7 +99,7 @@ $(BUILD)/synth.v: $(BUILD)/hash/synth
 	@grep -A3 "Chip area" $(BUILD)/reports/synth_stat.txt
 
 # floorplan, macros and pins
-$(BUILD)/hash/floorplan: $(BUILD)/synth.v $(FLOORPLAN_SCRIPT) $(LEVEL_SCRIPTS) $(COMMON) $(BLOCK_LEF) FORCE
+$(BUILD)/hash/floorplan: $(BUILD)/synth.v $(FLOORPLAN_SCRIPT) $(LEVEL_SCRIPTS) $(COMMON) $(BLOCK_LEF) $(BLOCK_LIBS) FORCE
 	$(call hash,$(UTILIZATION) $(VARIANT))
 
 $(BUILD)/floorplan.odb: $(BUILD)/hash/floorplan
@@ -152,8 +154,15 @@ $(BUILD)/hash/detail_route: $(BUILD)/global_route.odb flow/detail_route.tcl $(CO
 $(BUILD)/detail_route.odb: $(BUILD)/hash/detail_route
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/detail_route.log > /dev/null
 
+# last setup and hold repairs on extracted parasitics, with the touched nets routed again
+$(BUILD)/hash/eco: $(BUILD)/detail_route.odb flow/eco.tcl $(COMMON) FORCE
+	$(call hash,$(MAX_UTILIZATION) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(BUILD)/eco.odb: $(BUILD)/hash/eco
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log > /dev/null
+
 # fill, then the final database, DEF and netlist
-$(BUILD)/hash/final: $(BUILD)/detail_route.odb flow/finish.tcl flow/clock_report.tcl $(COMMON) FORCE
+$(BUILD)/hash/final: $(BUILD)/eco.odb flow/finish.tcl flow/clock_report.tcl $(COMMON) FORCE
 	$(call hash,)
 
 $(BUILD)/final.odb: $(BUILD)/hash/final
@@ -181,15 +190,20 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt $(STREAM_GDS)
 ifneq ($(BLOCKS),)
 $(BLOCK_LEF): FORCE
 	$(MAKE) LEVEL=stereo_slice views
+
+$(BLOCK_LIBS): $(BLOCK_LEF) ;
 endif
 
-# abstract and one Liberty view a corner, each corner in a session of its own
-$(BUILD)/hash/views: $(BUILD)/detail_place.odb flow/views.tcl $(COMMON) FORCE
+# abstract and one Liberty view a corner from the routed level, each corner in a session of
+# its own, because a session with several corners gives the fast view the slow delays
+$(BUILD)/hash/views: $(BUILD)/final.odb flow/views.tcl $(COMMON) FORCE
 	$(call hash,)
 
-$(BUILD)/$(LEVEL).lef: $(BUILD)/hash/views
-	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_slow.log > /dev/null
-	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_fast.log > /dev/null
+$(BUILD)/views/$(LEVEL).lef: $(BUILD)/hash/views
+	@mkdir -p $(@D)
+	for corner in slow fast typical; do \
+	    VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$$corner.log > /dev/null || exit 1; \
+	done
 
 # floorplan and scan targets on a placed database
 check_floorplan: $(BUILD)/$(CHECK_STAGE).odb
@@ -205,8 +219,8 @@ SIGNOFF ?= signoff
 CI_OUT := build/ci
 
 ci_bench:
-	$(SIGNOFF) run signoff/stereo_engine.toml --only lock,design,bench,mutants --out $(CI_OUT)/stereo_engine.bench
-	$(SIGNOFF) run signoff/stereo_slice.toml --only lock,design,bench --out $(CI_OUT)/stereo_slice.bench
+	$(SIGNOFF) run signoff/stereo_engine.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/stereo_engine.bench
+	$(SIGNOFF) run signoff/stereo_slice.toml --only lock,design,bench,coverage --out $(CI_OUT)/stereo_slice.bench
 
 ci_early_slice: flow_ci
 	$(SIGNOFF) run signoff/stereo_slice.toml --early build/stereo_slice/global_place.odb --out $(CI_OUT)/stereo_slice.early
@@ -218,18 +232,79 @@ ci_early_engine:
 ci:
 	$(MAKE) -j3 --output-sync=target ci_bench ci_early_slice ci_early_engine
 
+# Full sign-off from the committed files: each level to GDS, the sign-off command on each
+# (reports in build/signoff/NAME, where the top's levels check finds the slice's), then the
+# project's own scripts. Every step runs, and the target fails at the end if any failed.
+OWN_CHECKS := check_floorplan_final check_scan_shift_final check_xstate check_metrics flat_timing
+
+signoff:
+	$(MAKE) LEVEL=stereo_slice final views
+	$(MAKE) LEVEL=stereo_engine final
+	status=0; \
+	$(SIGNOFF) run signoff/stereo_slice.toml || status=1; \
+	$(SIGNOFF) run signoff/stereo_engine.toml || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; done; \
+	exit $$status
+
+check_floorplan_final:
+	$(MAKE) LEVEL=stereo_slice CHECK_STAGE=final check_floorplan
+	$(MAKE) LEVEL=stereo_engine CHECK_STAGE=final check_floorplan
+
+check_scan_shift_final:
+	$(MAKE) LEVEL=stereo_slice check_scan_shift
+	$(MAKE) LEVEL=stereo_engine check_scan_shift
+
 clean_level:
 	rm -rf $(BUILD)
 
-# layout picture of the placed level for runs/
-picture: $(BUILD)/detail_place.odb flow/picture.tcl flow/picture.py
-	PICTURE_ODB=$(BUILD)/detail_place.odb PICTURE_BOXES=$(BUILD)/picture.boxes $(OPENROAD) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
-	python3 flow/picture.py $(BUILD)/picture.boxes runs/$(LEVEL)$(if $(filter revb,$(VARIANT)),-revb)_placed.png $(if $(filter stereo_slice,$(LEVEL)),150,720)
+# layout picture of the level for runs/, routed by default
+PICTURE_STAGE ?= final
+picture: $(BUILD)/$(PICTURE_STAGE).odb flow/picture.tcl flow/picture.py
+	PICTURE_ODB=$< PICTURE_BOXES=$(BUILD)/picture.boxes $(OPENROAD) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	python3 flow/picture.py $(BUILD)/picture.boxes runs/$(LEVEL)$(if $(filter revb,$(VARIANT)),-revb)_$(if $(filter final,$(PICTURE_STAGE)),routed,placed).png $(if $(filter stereo_slice,$(LEVEL)),150,720)
 
-# scan shift through every chain of the placed netlist, the top with the slice netlists inside
-check_scan_shift: $(BUILD)/detail_place.odb
-	python3 flow/check_scan_shift.py $(LEVEL) --build $(BUILD) --threads $(THREADS) 2>&1 | tee $(BUILD)/logs/check_scan_shift.log
+# own checks on the routed netlists (NETLIST_STAGE=detail_place for the placed ones), with the
+# slice netlists of the same stage inside the top
+NETLIST_STAGE ?= final
+
+# scan shift through every chain
+check_scan_shift: $(BUILD)/$(NETLIST_STAGE).odb
+	python3 flow/check_scan_shift.py $(LEVEL) --build $(BUILD) --stage $(NETLIST_STAGE) --threads $(THREADS) 2>&1 | tee $(BUILD)/logs/check_scan_shift.log
 
 # four-state simulation of the top's control outputs through both resets
-check_xstate: build/stereo_engine$(if $(filter revb,$(VARIANT)),-revb)/detail_place.odb
-	python3 flow/check_xstate.py --netlist $(<D)/detail_place.v 2>&1 | tee $(<D)/logs/check_xstate.log
+check_xstate: build/stereo_engine$(if $(filter revb,$(VARIANT)),-revb)/$(NETLIST_STAGE).odb
+	python3 flow/check_xstate.py --build $(<D) --stage $(NETLIST_STAGE) 2>&1 | tee $(<D)/logs/check_xstate.log
+
+# own sign-off scripts
+METRICS_STAGE ?= final
+STARTING_UTILIZATION_RANGE := $(if $(filter stereo_slice,$(LEVEL)),53 56,$(UTILIZATION_RANGE))
+TOP_OUT ?= build/signoff/stereo_engine$(if $(filter revb,$(VARIANT)),-revb)
+SLICE_OUT ?= build/signoff/stereo_slice
+OWN_LOGS ?= build/signoff_own
+STA ?= sta -no_init -exit
+export METRICS_STAGE STARTING_UTILIZATION_RANGE TOP_OUT SLICE_OUT
+
+.PHONY: check_metrics flat_timing
+
+# Each session prints its ok, FAIL, skip and figure lines, and fails unless its log ends in a
+# pass line, so that a crash fails too.
+define own_session
+$(1) > $(2) 2>&1; grep -E "^(ok|FAIL|skip) |^ {5}[^ ]" $(2); tail -1 $(2) | grep -q ": pass$$" || { failed=1; grep -q "^FAIL" $(2) || echo "FAIL $(2) ends early"; };
+endef
+
+# Utilization at the floorplan, then the level's own database at METRICS_STAGE. Nothing is
+# timed, so one corner's Liberty is enough.
+check_metrics:
+	@mkdir -p $(OWN_LOGS)
+	@failed=0; \
+	$(call own_session,METRICS_STAGE=floorplan VIEW_CORNER=slow $(OPENROAD) flow/check_metrics.tcl,$(OWN_LOGS)/check_metrics.$(notdir $(BUILD)).floorplan.log) \
+	$(call own_session,VIEW_CORNER=slow $(OPENROAD) flow/check_metrics.tcl,$(OWN_LOGS)/check_metrics.$(notdir $(BUILD)).$(METRICS_STAGE).log) \
+	exit $$failed
+
+# the top with each slice's netlist and parasitics inside, a session for each mode and corner
+flat_timing:
+	@mkdir -p $(OWN_LOGS)
+	@failed=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call own_session,MODE=$(mode) CORNER=$(corner) $(STA) flow/flat_timing.tcl,$(OWN_LOGS)/flat_timing.$(notdir $(TOP_OUT)).$(mode).$(corner).log))) \
+	exit $$failed
+# end of own sign-off scripts

@@ -54,10 +54,22 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # Scan ports shift at 10 ns with 4 ns outside. In func mode they keep the same 40% of
 # the cycle, so that their paths stay timed.
-set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# Chains 0 to 33 shift on clk_core. Chain 34 holds the register port's flops and shifts
+# on cfg_clk, so its ports count from that clock.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 34} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$cfg_outside -max [expr {0.4 * $cfg_period}] [get_ports {scan_in[34]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[34]}]
+set_output_delay {*}$cfg_outside -max [expr {0.4 * $cfg_period}] [get_ports {scan_out[34]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[34]}]
 
 # scan_en and test_mode are held by case analysis in both sign-off modes. Here they are
 # left free so that shift paths get hold repair, with no delay so that repair spends nothing

@@ -56,10 +56,22 @@ set_output_delay {*}$cfg_outside -max 4000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # scan chains
-set_input_delay {*}$core_outside -max 4000 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 4000 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# Chains 0 to 33 shift on clk_core. Chain 34 holds the register port's flops and shifts
+# on cfg_clk, so its ports count from that clock.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 34} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max 4000 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 4000 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$cfg_outside -max 4000 [get_ports {scan_in[34]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[34]}]
+set_output_delay {*}$cfg_outside -max 4000 [get_ports {scan_out[34]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[34]}]
 
 # The reset asserts around its synchronizer in test mode and reaches every register and
 # the gated handshake outputs within one shift cycle.

@@ -63,7 +63,9 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=3",
+      "+test=directed"
     ]
   },
   "spec": "doc/plan.rst",

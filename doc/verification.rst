@@ -59,10 +59,31 @@ crossing ignored the acknowledge.
 Mutants
 -------
 
-The last mutant run caught 30 of 30 mutants and 15 of 20 control mutants.
-Sign-off set one more aside as a clock-gate term that only saves power. The
-five control survivors cannot be shown by any stimulus that the interface
-allows, because every reset lasts at least 40 ns (42 core cycles):
+Sign-off draws 30 mutants over all modules and 20 more in control logic at
+each level and runs every run of the level's configuration on each. A slice
+mutant is built into the slice module, so it is present in all eight slices of
+the top. The last runs gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - runs
+     - all modules
+     - control logic
+   * - ``stereo_engine``
+     - all ten
+     - 30 of 30
+     - 15 of 20
+   * - ``stereo_slice``
+     - ``workload``, ``stalls``, ``directed``
+     - 29 of 30
+     - 14 of 20
+
+At the top, sign-off proved three more mutants equivalent and set one aside as
+a clock-gate term that only saves power. The five control survivors cannot be
+shown by any stimulus that the interface allows, because every reset lasts at
+least 40 ns (42 core cycles):
 
 * the reset of the result line's valid bits (rtl/engine_result.v), whose
   inputs reset and empty the 29 stages within the reset,
@@ -75,15 +96,197 @@ allows, because every reset lasts at least 40 ns (42 core cycles):
   before it is read, and the hop bit is the case that the plan's section on
   framing shows to be harmless.
 
-Coverage of the RTL by all runs is 100% of lines and 99.3% of branches. The
-uncovered branches include the ``test_mode`` arm of the reset synchronizer.
+The slice needs ``stalls`` and ``directed`` as well as ``workload``. An
+inverted enable of the side-sum history gate (rtl/slice_window.v) shifts the
+history in idle cycles, which only gaps between columns show. A found bit held
+at 1 (rtl/slice_best.v) lets a slice with no valid lane win on an invalid
+score, which the directed case shows.
+
+The six control survivors of the slice and the one other survivor cannot be
+shown at the top's ports either. The top reads neither ``win_valid`` nor
+``lsum_valid``, and it takes a winner record or left sums only for a kept,
+complete column, in the cycle after the slice has loaded them for that column.
+After a core reset the first column that reaches the slices is a row start.
+
+* The reset of the slice's stage valid line (rtl/stereo_slice.v). The
+  broadcast valid bits are low from the first edge of a core reset, so the 16
+  stages are empty long before release, and every register group that the
+  line drives is also opened or cleared by the reset itself.
+* The slice reset held off (rtl/stereo_slice.v). It also leaves the history
+  and score valid bits and the winner record uncleared, and lets the columns
+  in flight write their words. The row start clears those valid bits and
+  restarts the stripe as row 0, whose stored sums read as zero, the record is
+  reloaded before the top reads it, and the stale hop valid bit is the framing
+  case above.
+* The reset terms of the gates of a column-sum read register, the variance
+  register and the products of lanes 4 to 7 (the last one inverted), in
+  rtl/slice_colsum.v and rtl/slice_variance.v. These registers have no reset,
+  and every column loads them before it reads them. Values loaded during a
+  reset reach only windows that hold columns from before the row start, which
+  are incomplete or have no valid lane. The inverted term also opens the
+  product gate in idle cycles, after the column sums have taken the products.
+* The score gate of lanes 0 to 3 held open (rtl/slice_lanes.v). Its extra
+  loads come at or after the edge at which the winner record takes the scores.
+* In the draw over all modules, lane 7 taking its leaving left pixel from the
+  port register in stage 2 in place of the held copy (rtl/slice_colsum.v). The
+  two differ only when a core reset has cleared the broadcast register, and
+  the slice reset then stops that column before its write-back, while its
+  result is lost with the reset.
+
+Coverage
+--------
+
+Sign-off measures line and branch coverage over all runs of a level's
+testbench, and CI runs the check at both levels with the bench::
+
+    signoff run signoff/stereo_engine.toml --only lock,design,bench,coverage
+    signoff run signoff/stereo_slice.toml --only lock,design,bench,coverage
+
+Both levels must reach 90% of lines and of branches. The slice's own
+configuration runs ``workload``, ``stalls`` and ``directed``, with the slice
+tested where it stands in the top. The figures below are for the RTL with the
+separate reset synchronizers of the ``pix_ready`` and ``res_valid`` gates, on
+which every run passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - runs
+     - lines
+     - branches
+   * - ``stereo_engine``
+     - all ten
+     - 1,214 of 1,214 (100%)
+     - 419 of 422 (99.3%)
+   * - ``stereo_slice``
+     - three
+     - 796 of 796 (100%)
+     - 225 of 225 (100%)
+
+The three branches that no run takes are the two clamps of the sub-pixel
+disparity (``rtl/engine_subpixel.v``) and the ``test_mode`` arm of the reset
+synchronizer.
+
+Gate-level simulation
+---------------------
+
+Sign-off repeats every run of a level's bench on its synthesized netlist and
+on the netlist of its final database, from three random start states and from
+all ones, with zero-delay cells built from the Liberty files::
+
+    signoff run signoff/stereo_slice.toml --only gatesim
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - netlist
+     - run
+     - result
+   * - ``stereo_slice``
+     - synthesized
+     - ``workload``, ``stalls``, ``directed``
+     - each passes from all four starts
+   * - ``stereo_slice``
+     - final database, after the ECO stage
+     - ``workload``, ``stalls``, ``directed``
+     - each passes from all four starts
+
+Own checks on the netlists
+--------------------------
+
+Two checks of the project's own cover what sign-off does not simulate. The
+targets ``check_scan_shift`` (at either level) and ``check_xstate`` take the
+routed netlists by default and the placed ones with
+``NETLIST_STAGE=detail_place``.
+
+``flow/check_scan_shift.py`` holds ``scan_en`` and ``test_mode`` high, shifts
+a random stream into every ``scan_in`` port at 100 MHz and requires it back at
+the matching ``scan_out`` exactly as many cycles later as the stitching
+reported flops on that chain, so every chain is flushed end to end. It prints
+the flops of each chain (review case R11). It also requires the chains to
+hold every scan flop of the netlist, and it fails when the chain report is
+newer than the netlist. At the top, each slice is simulated from the slice's
+netlist and a chain through a slice is expected to have the length of the
+slice chain that it reaches.
+
+``flow/check_xstate.py`` runs the top with the slices inside in Icarus
+Verilog from an all-X start. Both resets are held for their minimum of
+40 ns, and ``pix_ready``, ``res_valid`` and ``reg_ack`` must be known from
+3 ns after assertion to the end. After release the testbench sets
+``CONTROL.enable`` and sends eight columns, and ``pix_ready`` and ``res_valid``
+must each rise at least once.
+
+On the routed slice (the final database after its ECO stage) the scan shift
+check passed::
+
+    python3 flow/check_scan_shift.py stereo_slice --stage final
+
+.. code-block:: text
+
+    ok   chain 0 clk_core: 1337 flops, flushed in 1337 shifts
+    ok   chain 1 clk_core: 1338 flops, flushed in 1338 shifts
+    ok   chain 2 clk_core: 1338 flops, flushed in 1338 shifts
+    ok   chain 3 clk_core: 1338 flops, flushed in 1338 shifts
+    4 chains, 5351 flops, 1538 shift cycles, 180 s
+    scan shift check: PASS
+
+The top is not routed yet, so the scan shift check at the top ran on the placed
+top with the routed slice netlist inside::
+
+    python3 flow/check_scan_shift.py stereo_engine --stage detail_place \
+        --slice-netlist build/stereo_slice/final.v
+
+All 35 chains passed, with 47,332 flops in all. Each of the 32 chains through
+the slices has 1,337 or 1,338 flops, the two ``clk_core`` chains of the top
+have 2,207 flops each and the ``cfg_clk`` chain has 110. The two top chains
+are still over the intended 1,500 flops (review case R11), which stays an open
+item. The four-state check ran on the same netlists::
+
+    python3 flow/check_xstate.py --netlist build/stereo_engine/detail_place.v \
+        --slice-netlist build/stereo_slice/final.v
+
+It passed with no unknown output. All eight columns were taken, and
+``pix_ready`` was high in 75 cycles and ``res_valid`` in 8.
+
+Each check was seen to fail on a faulty copy of these netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fault
+     - result
+   * - scan shift
+     - one flop of slice chain 0 bypassed by its successor's ``SI``
+     - chain 0 shifts through 1,336 flops, not 1,337
+   * - scan shift
+     - one scan flop added to the slice on no chain
+     - 5,352 scan flops in the netlist, 5,351 on the chains
+   * - scan shift
+     - the routed slice netlist written before the last stitch
+     - chain report newer than the netlist
+   * - four-state
+     - the reset term of the register port's acknowledge cut in the top
+     - ``reg_ack`` unknown from 55 ns, 389 unknown samples
+
+Known weaknesses
+----------------
+
+Run ``reset_sweep`` fails without any mutant at seeds 21 and 23, which are not
+in the run list. There ``rst_core_n`` falls exactly on a ``clk_core`` edge, and
+the bench's core-side check reports ``pix_ready`` high while the reset is low.
+The cfg-side check allows 50 ps around an edge and the core-side check allows
+none, so this is a race in the bench's check rather than a fault seen at the
+pins. It is listed here and the run list is unchanged. The slice's seven
+mutant survivors are explained with the mutant figures above.
 
 Not run yet
 -----------
 
-Gate-level simulation, the scan shift simulation through every chain and the
-four-state Icarus simulation of the control outputs after reset need the routed
-netlist and are not run yet. Neither is the shift-mode timing of the final
-layout at both corners with extracted parasitics, which must show every scan
-flop clocked through its clock gate and the chain hops free of hold misses at
-the fast corner (review case S1, R9).
+Gate-level simulation of the top and both own checks on the routed top wait
+for the top's final database. Neither is the shift-mode timing of the final
+layout at both corners with extracted parasitics run yet, which must show
+every scan flop clocked through its clock gate and the chain hops free of hold
+misses at the fast corner (review case S1, R9).

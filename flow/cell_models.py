@@ -60,10 +60,11 @@ module DFFASRHQNx1_ASAP7_75t_{flavour} (QN, CLK, D, RESETN, SETN);
     else
       QN <= #0.01 ~D;
 endmodule
-
-module TAPCELL_ASAP7_75t_{flavour} ();
-endmodule
 """
+
+# fill, decap and tap cells of the routed netlists
+PHYSICAL = ("DECAPx1", "DECAPx2", "DECAPx2b", "DECAPx4", "DECAPx6", "DECAPx10", "FILLER", "FILLERxp5",
+            "TAPCELL", "TAPCELL_WITH_FILLER")
 
 
 def write_models(path):
@@ -86,6 +87,8 @@ def write_models(path):
                 models.write(FLOPS.format(size=size, flavour=flavour))
                 models.write(CLOCK_GATE.format(size=size, flavour=flavour))
             models.write(ASYNC_FLOP.format(flavour=flavour))
+            for cell in PHYSICAL:
+                models.write(f"\nmodule {cell}_ASAP7_75t_{flavour} ();\nendmodule\n")
 
         # Icarus rejects the edge path in the SRAM's specify block, which holds only zero
         # delays, so the copy goes without it

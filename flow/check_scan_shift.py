@@ -39,6 +39,10 @@ def instances(netlist):
         yield match.group(1), match.group(2), pins
 
 
+def scan_flops(netlist):
+    return len(re.findall(r"^ SDFHx\d+_ASAP7_75t_\w+ ", open(netlist).read(), re.M))
+
+
 def bits(expression):
     return [name.strip() for name in expression.strip().strip("{}").split(",")]
 
@@ -82,24 +86,34 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=["stereo_slice", "stereo_engine"])
     parser.add_argument("--build", help="the level's build folder, build/LEVEL by default")
-    parser.add_argument("--netlist", help="another netlist in place of BUILD/detail_place.v")
+    parser.add_argument("--stage", choices=["detail_place", "final"], default="final",
+                        help="the stage whose netlist is shifted, at both levels")
+    parser.add_argument("--netlist", help="another netlist in place of BUILD/STAGE.v")
     parser.add_argument("--slice-build", default="build/stereo_slice")
+    parser.add_argument("--slice-netlist", help="another slice netlist in place of SLICE_BUILD/STAGE.v")
     parser.add_argument("--work", default="build/own_checks")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
     started = time.time()
 
     build = args.build or f"build/{args.level}"
-    netlist = args.netlist or f"{build}/detail_place.v"
+    netlist = args.netlist or f"{build}/{args.stage}.v"
     report = f"{build}/reports/scan_chains.txt"
-    slice_netlist = f"{args.slice_build}/detail_place.v"
+    slice_netlist = args.slice_netlist or f"{args.slice_build}/{args.stage}.v"
     slice_report = f"{args.slice_build}/reports/scan_chains.txt"
-    needed = [netlist, report, "tests/scan_shift_tb.v"]
+    pairs = [(netlist, report)]
     if args.level == "stereo_engine":
-        needed += [slice_netlist, slice_report]
-    for path in needed:
+        pairs.append((slice_netlist, slice_report))
+    for path in [path for pair in pairs for path in pair] + ["tests/scan_shift_tb.v"]:
         if not os.path.exists(path):
             fail(f"missing {path}")
+
+    # A chain report written after the netlist belongs to a later stitch, which the
+    # netlist does not have yet.
+    for checked, chains in pairs:
+        if os.path.getmtime(chains) > os.path.getmtime(checked):
+            fail(f"{chains} is newer than {checked}, which is from an earlier stitch")
+    print(f"netlist {netlist}" + (f", slices {slice_netlist}" if args.level == "stereo_engine" else ""))
     for tool in ("verilator", "yosys"):
         if not shutil.which(tool):
             fail(f"{tool} not found")
@@ -123,6 +137,14 @@ def main():
     if sorted(expected) != list(range(count)):
         fail(f"{count} scan ports, but chains {sorted(expected)} are known")
 
+    # every scan flop of the netlist must be on a chain, the slices' once for each instance
+    flops = scan_flops(netlist)
+    if args.level == "stereo_engine":
+        flops += scan_flops(slice_netlist) * len(re.findall(r"^ stereo_slice ", open(netlist).read(), re.M))
+    chained = sum(length for _, length, _ in expected.values())
+    if chained != flops:
+        fail(f"{flops} scan flops in the netlist, but {chained} on the chains")
+
     # build and run the bench with the netlist and the kit's cells
     cycles = max(length for _, length, _ in expected.values()) + MARGIN
     sources = [write_models(os.path.join(work, "cells.v")), netlist, "tests/scan_shift_tb.v"]
@@ -139,7 +161,7 @@ def main():
     shutil.rmtree(os.path.join(work, "obj"), ignore_errors=True)
     try:
         with open(os.path.join(work, "build.log"), "w") as log:
-            built = subprocess.run(command + sources, stdout=log, stderr=subprocess.STDOUT, timeout=1800)
+            built = subprocess.run(command + sources, stdout=log, stderr=subprocess.STDOUT, timeout=3600)
         if built.returncode:
             fail(f"verilator stopped, see {work}/build.log")
         simulated = subprocess.run([os.path.join(work, "obj", "sim")], capture_output=True, text=True, timeout=1200)
@@ -170,13 +192,13 @@ def main():
         lags = [lag for lag in range(1, cycles - MATCH_BITS + 1)
                 if seen[lag:] == ((inverted if (lag + inversions) % 2 else sent)[:cycles - lag])]
         if lags == [length]:
-            print(f"ok   chain {chain} {where}: {length} flops")
+            print(f"ok   chain {chain} {where}: {length} flops, flushed in {length} shifts")
         else:
             failures += 1
             found = ", ".join(map(str, lags)) if lags else "no pattern at any length"
             print(f"FAIL chain {chain} {where}: {length} flops expected, shifted through {found}")
 
-    print(f"{count} chains, {cycles} shift cycles, {time.time() - started:.0f} s")
+    print(f"{count} chains, {chained} flops, {cycles} shift cycles, {time.time() - started:.0f} s")
     print(f"scan shift check: {'FAIL' if failures else 'PASS'}")
     sys.exit(1 if failures else 0)
 

@@ -22,22 +22,29 @@ def fail(message):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", default="build/stereo_engine/detail_place.v")
-    parser.add_argument("--slice-netlist", default="build/stereo_slice/detail_place.v")
+    parser.add_argument("--build", default="build/stereo_engine")
+    parser.add_argument("--slice-build", default="build/stereo_slice")
+    parser.add_argument("--stage", choices=["detail_place", "final"], default="final",
+                        help="the stage whose netlists are simulated, at both levels")
+    parser.add_argument("--netlist", help="another top netlist in place of BUILD/STAGE.v")
+    parser.add_argument("--slice-netlist", help="another slice netlist in place of SLICE_BUILD/STAGE.v")
     parser.add_argument("--work", default="build/own_checks/xstate")
     parser.add_argument("--plusarg", action="append", default=[])
     args = parser.parse_args()
     started = time.time()
 
+    args.netlist = args.netlist or f"{args.build}/{args.stage}.v"
+    args.slice_netlist = args.slice_netlist or f"{args.slice_build}/{args.stage}.v"
     for path in (args.netlist, args.slice_netlist, "tests/xstate_tb.v"):
         if not os.path.exists(path):
             fail(f"missing {path}")
+    print(f"netlist {args.netlist}, slices {args.slice_netlist}")
     for tool in ("iverilog", "vvp", "yosys"):
         if not shutil.which(tool):
             fail(f"{tool} not found")
 
-    # four-state simulation of the placed top with the placed slices, from copies that
-    # the flow cannot rewrite meanwhile
+    # four-state simulation of the top with the slices, from copies that the flow cannot
+    # rewrite meanwhile
     os.makedirs(args.work, exist_ok=True)
     program = os.path.join(args.work, "xstate.vvp")
     slice_netlist = shutil.copy(args.slice_netlist, os.path.join(args.work, "slice_netlist.v"))

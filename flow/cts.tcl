@@ -153,7 +153,7 @@ stage_report tree
 # Hold is repaired with a margin for routing, at both corners: FF binds, and every SRAM
 # input needs 50 ps of hold at any corner.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -hold -hold_margin 10 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin 15 -max_utilization $::env(MAX_UTILIZATION)
 set returned [cap_slvt $::env(SLVT_SHARE)]
 puts "slvt: $returned cells returned to LVT"
 detailed_placement

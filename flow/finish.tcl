@@ -1,4 +1,4 @@
-set checkpoint detail_route
+set checkpoint eco
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
 set reports $out/reports
@@ -15,8 +15,13 @@ write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v
 
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# one extraction, read into both corners
+source $::env(FLOW_DIR)/extract.tcl
+extract_routed routed
+write_spef $out/final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/final.spef
+}
 
 # port delays from the tree's mean arrival, measured on the extracted wires
 set ::clock_tree_built 1

@@ -24,7 +24,7 @@ foreach round {1 2} {
         repair_design
     }
     repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
-    repair_timing -hold -hold_margin 5 -max_utilization $::env(MAX_UTILIZATION)
+    repair_timing -hold -hold_margin 15 -max_utilization $::env(MAX_UTILIZATION)
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/global_route.congestion_$round.rpt
     estimate_parasitics -global_routing

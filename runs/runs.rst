@@ -93,6 +93,26 @@ parasitics and a built clock tree.
      - 0
      - 2
      - 20,232 (75.384 x 268.38 die)
+   * - ``top-place-4``
+     - 03a8655
+     - stereo_engine
+     - detailed placement
+     - +1.5
+     - 0
+     - +10.2
+     - not routed
+     - not routed
+     - 225,887 (746.982 x 302.40 die)
+   * - ``slice-route-2``
+     - the commit that adds its record
+     - stereo_slice
+     - GDS, full sign-off
+     - +11.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 20,232 (75.384 x 268.38 die)
 
-Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``top-place.rst`` (runs
-1 to 3), ``lanes-1.rst``.
+Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
+``top-place.rst`` (runs 1 to 4), ``lanes-1.rst``.

@@ -40,3 +40,10 @@ input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# The slice has no reset synchronizer and no other test bypass, so test_mode reaches nothing
+# inside it. The port stays so that every slice carries the same scan port set as the top.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no test bypass; test_mode is kept in the uniform scan port set"

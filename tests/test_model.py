@@ -154,7 +154,8 @@ def check_framing():
 
 def check_cases():
     folder = os.path.join(HERE, "cases")
-    names = sorted(name for name in os.listdir(folder) if os.path.isdir(os.path.join(folder, name)))
+    # bad_metrics holds bad inputs for the own scripts, not bench cases
+    names = sorted(name for name in os.listdir(folder) if os.path.isdir(os.path.join(folder, name)) and name != "bad_metrics")
     assert names, "no cases"
     for name in names:
         path = os.path.join(folder, name)

@@ -1,0 +1,197 @@
+set checkpoint detail_route
+source $::env(FLOW_DIR)/open.tcl
+set reports $out/reports
+set block [ord::get_db_block]
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# extracted parasitics at both corners
+source $::env(FLOW_DIR)/extract.tcl
+extract_routed routed
+write_spef $out/detail_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/detail_route.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_dont_use [get_lib_cells $dont_use_cells]
+stage_report eco_before
+
+# cells and places before the repair
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
+# Sign-off holds the port registers to 47 ps of the mean clock arrival of all registers,
+# and the bc_ input registers stand in the middle of the slice, where the register tree's
+# leaves come 60 ps late.
+proc clock_root {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Buffers, hold buffers among them, count no level, so that a register behind a chain of
+# them is still found.
+proc port_registers {net direction depth {length 0}} {
+    set found {}
+    if {$depth > 6 || $length > 40} {
+        return $found
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || ($direction eq "in") == [$iterm isOutputSignal]} continue
+        if {[$master isSequential]} {
+            if {[[$iterm getMTerm] getName] ni {SE CLK}} {
+                lappend found $inst
+            }
+            continue
+        }
+        set level [expr {[string match BUF* [$master getName]] || [string match HB* [$master getName]] ? 0 : 1}]
+        foreach next [$inst getITerms] {
+            if {[$next getNet] ne "NULL" && (($direction eq "in" && [$next isOutputSignal]) || ($direction eq "out" && [$next isInputSignal]))} {
+                lappend found {*}[port_registers [$next getNet] $direction [expr {$depth + $level}] [expr {$length + 1}]]
+            }
+        }
+    }
+    return $found
+}
+
+set registers {}
+foreach term [$block getBTerms] {
+    if {[$term getSigType] ne "SIGNAL" || [$term getNet] eq "NULL" || [$term getName] in {scan_en test_mode}} continue
+    if {[llength [get_clocks -quiet [$term getName]]]} continue
+    set direction [expr {[$term getIoType] eq "INPUT" ? "in" : "out"}]
+    foreach inst [port_registers [$term getNet] $direction 0] {
+        dict set registers [$inst getName] $inst
+    }
+}
+
+set arrivals {}
+foreach pin [sta::all_registers -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+# Port registers off the mean are grouped by the leaf that clocks them. Each group gets a
+# buffer of its own at its centre, fed from the net up the leaf's branch whose arrival plus the
+# leaf's own delay comes closest to the mean.
+set groups {}
+dict for {name inst} $registers {
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    if {abs($arrival - $mean) > 20} {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+}
+
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set index 0
+set moved 0
+dict for {leaf_name insts} $groups {
+    set leaf [$block findNet $leaf_name]
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set arrivals [lmap inst $insts {get_property [get_pins [$inst getName]/CLK] arrival_max_rise}]
+    set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set leaf_delay [expr {$arrival - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+
+    # the branch from the leaf's input up to the root
+    set choice ""
+    set best_error [expr {abs($arrival - $mean) - 10}]
+    set buffer $driver
+    while {$buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
+        set feed [[$buffer findITerm A] getNet]
+        set estimate [expr {[get_property [get_pins [$buffer getName]/A] arrival_max_rise] + $leaf_delay}]
+        if {abs($estimate - $mean) < $best_error} {
+            set choice $feed
+            set chosen $estimate
+            set best_error [expr {abs($estimate - $mean)}]
+        }
+        set buffer ""
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
+        }
+    }
+    if {$choice eq ""} {
+        puts "port registers on $leaf_name: [llength $insts] at [format %.1f $arrival] ps, no better feed"
+        continue
+    }
+
+    set x 0
+    set y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+    set buffer [odb::dbInst_create $block $leaf_master port_clock_buffer_$index]
+    $buffer setLocation [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block port_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $choice
+    foreach inst $insts {
+        set pin [$inst findITerm CLK]
+        $pin disconnect
+        $pin connect $net
+    }
+    incr index
+    incr moved [llength $insts]
+    puts "port registers on $leaf_name: [llength $insts] at [format %.1f $arrival] ps, now from [$choice getName] at about [format %.1f $chosen] ps (mean [format %.1f $mean])"
+}
+puts "eco: [dict size $registers] port registers, $moved on $index new leaves"
+
+# The margins cover the 4 to 6 ps by which hold inside a block reads worse in flat timing
+# than alone, and the difference between this extraction and sign-off's.
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 5 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin 8 -max_utilization $::env(MAX_UTILIZATION)
+detailed_placement
+check_placement
+
+# Count what the repair changed. The router here cannot route a few nets among the old
+# wires (a million markers, then a crash), so every signal wire goes and all nets are routed
+# again along the new guides.
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        incr changed
+    }
+}
+puts "eco: $changed cells new, resized or moved"
+global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
+global_connect
+
+if {$changed} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $reports/eco.drc.rpt -drc_report_iter_step 5 -verbose 1
+}
+check_antennas -report_file $reports/eco.antenna.rpt
+
+write_db $out/eco.odb
