@@ -162,10 +162,11 @@ $(BUILD)/eco.odb: $(BUILD)/hash/eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log > /dev/null
 
 # fill, then the final database, DEF and netlist
-$(BUILD)/hash/final: $(BUILD)/eco.odb flow/finish.tcl flow/clock_report.tcl $(COMMON) FORCE
+$(BUILD)/hash/final: $(BUILD)/eco.odb flow/finish.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_report.tcl $(COMMON) FORCE
 	$(call hash,)
 
 $(BUILD)/final.odb: $(BUILD)/hash/final
+	SPEF_STAGE=eco $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(BUILD)/logs/eco_extract.log > /dev/null
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/final.log > /dev/null
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb

@@ -271,6 +271,14 @@ Each check was seen to fail on a faulty copy of these netlists:
      - the reset term of the register port's acknowledge cut in the top
      - ``reg_ack`` unknown from 55 ns, 389 unknown samples
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 03a8655, which gave the reset gates on
+``pix_ready`` and ``res_valid`` their own synchronizers. Later changes to
+``rtl/`` need a reason from a report, a review or a failing test, and are
+recorded with it.
+
 Known weaknesses
 ----------------
 
@@ -285,8 +293,10 @@ mutant survivors are explained with the mutant figures above.
 Not run yet
 -----------
 
-Gate-level simulation of the top and both own checks on the routed top wait
-for the top's final database. Neither is the shift-mode timing of the final
-layout at both corners with extracted parasitics run yet, which must show
-every scan flop clocked through its clock gate and the chain hops free of hold
-misses at the fast corner (review case S1, R9).
+Sign-off timed the routed slice in mode ``shift`` at SS, TT and FF with
+extracted parasitics (run ``slice-route-3``), which is the check named for R9:
+sign-off times the registers behind the clock gates there, setup has 3.6 ns
+to spare, and
+one chain hop misses hold at FF by 0.1 ps. The top is not routed, so its
+shift-mode timing, its gate-level simulation, flat timing of the two levels
+and both own checks on the routed top have not run.

@@ -153,7 +153,10 @@ stage_report tree
 # Hold is repaired with a margin for routing, at both corners: FF binds, and every SRAM
 # input needs 50 ps of hold at any corner.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -hold -hold_margin 15 -max_utilization $::env(MAX_UTILIZATION)
+# At the top, the slices' outputs reach the merge registers ahead of their clock, which the
+# tree builder delays to balance the slices' insertion, and nearly 2,000 paths need hold
+# buffers. The buffer limit is raised for them.
+repair_timing -hold -hold_margin 15 -max_buffer_percent 60 -max_utilization $::env(MAX_UTILIZATION)
 set returned [cap_slvt $::env(SLVT_SHARE)]
 puts "slvt: $returned cells returned to LVT"
 detailed_placement

@@ -116,24 +116,6 @@ foreach {port synchronizer} {pix_ready u_reset_sync_ready res_valid u_reset_sync
     }
 }
 
-# The register port and the core's side of its crossing stand in the spine under the middle
-# slices. Left to the placer they followed the north pins to the top edge, 270 um from the
-# clock trunk, and their clk_core registers were clocked 230 ps after the spine's.
-set port_width 100.0
-set region [odb::dbRegion_create $block register_port]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {round(($middle - $port_width / 2) * $dbu)}] [$core yMin] \
-    [expr {round(($middle + $port_width / 2) * $dbu)}] [expr {round(($spine_height - 2.0) * $dbu)}]
-set group [odb::dbGroup_create $region register_port]
-set members 0
-foreach inst [$block getInsts] {
-    if {[string match u_register_port.* [$inst getName]] || [string match u_register_core.* [$inst getName]]} {
-        $group addInst $inst
-        incr members
-    }
-}
-puts "register port region: $members cells in [format %.1f $port_width] um of the spine"
-
 stage_report floorplan
 write_db $out/floorplan.odb
 write_verilog $out/floorplan.v

@@ -113,6 +113,27 @@ parasitics and a built clock tree.
      - 0
      - 0
      - 20,232 (75.384 x 268.38 die)
+   * - ``slice-route-3``
+     - the commit that adds its record
+     - stereo_slice
+     - GDS, full sign-off
+     - +3.5
+     - 0
+     - -0.1
+     - 0
+     - 0
+     - 20,232 (75.384 x 268.38 die)
+   * - ``top-cts-1``
+     - the commit that adds its record
+     - stereo_engine
+     - clock tree and its repair
+     - -0.5
+     - -0.5
+     - -112.0
+     - not routed
+     - not routed
+     - 225,887 (746.982 x 302.40 die)
 
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
-``top-place.rst`` (runs 1 to 4), ``lanes-1.rst``.
+``slice-route-3.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst``,
+``lanes-1.rst``.

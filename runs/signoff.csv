@@ -2,15 +2,15 @@ name,figure,value
 stereo_slice,bench_cycles,15466
 stereo_slice,bench_latency_cycles,32
 stereo_slice,bench_mpx_per_s,530.2
-stereo_slice,cell_area_um2,6229.67
+stereo_slice,cell_area_um2,6232.22
 stereo_slice,core_area_um2,20150.1
 stereo_slice,die_area_um2,20231.6
 stereo_slice,excepted_endpoints,0
 stereo_slice,exceptions,2
-stereo_slice,hold_slack_ns,0.008125
+stereo_slice,hold_slack_ns,-9.7e-05
 stereo_slice,period_ns,0.943
-stereo_slice,power_mw,40.805
-stereo_slice,setup_slack_ns,0.011274
+stereo_slice,power_mw,40.8387
+stereo_slice,setup_slack_ns,0.003499
 stereo_slice,synth_cells,38946
 stereo_slice,timed_endpoints,22848
-stereo_slice,wire_length_um,227736
+stereo_slice,wire_length_um,227840
