@@ -40,3 +40,7 @@ through two LVT hold buffers. Flavour swaps cannot slow it, and it is listed in
 ``signoff/pending``. Every other check of ``signoff run
 signoff/stereo_slice.toml`` passes, mutants, gate-level simulation, DRC, LVS
 and IR drop among them.
+
+The slice's clock-tree stage ran before the hold repair there was given its
+raised buffer limit for the top. The slice's repair stayed far below either
+limit, so the change does not affect this run.
