@@ -133,7 +133,27 @@ parasitics and a built clock tree.
      - not routed
      - not routed
      - 225,887 (746.982 x 302.40 die)
+   * - ``top-grt-1``
+     - f3c2183
+     - stereo_engine
+     - global route
+     - +1.9
+     - 0
+     - -107.3
+     - 0
+     - not routed
+     - 225,887 (746.982 x 302.40 die)
+   * - ``top-cts-2``
+     - f3c2183 and a change to the clock-tree stage (not kept)
+     - stereo_engine
+     - clock tree, stopped before repair
+     - -187.1
+     - -22,849
+     - -385.3
+     - not routed
+     - not routed
+     - 225,887 (746.982 x 302.40 die)
 
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
-``slice-route-3.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst``,
+``slice-route-3.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1, grt-1, cts-2),
 ``lanes-1.rst``.

@@ -37,10 +37,34 @@ buffers of the clock, test and scan pins below it (``DPL-0036``). Raised by
 converged after 3,700 iterations. An inclusive region was ignored by the
 placer. The floorplan has no region now.
 
-The top's clock tree is therefore not good enough to route. The next attempt
-is a tree of the project's own for the slices: their clock pins taken off the
-net before the tree is built, the top's registers built alone, and each slice
-fed from the point of that tree whose arrival plus the slice's insertion meets
-the top's mean, as the slice already does for its SRAMs. The register port
-needs its place in the spine by another means than a region. The run used the
-commit that adds this record, with the slice of ``slice-route-3``.
+Global routing followed on the same tree (``top-grt-1``): no overflow on any
+layer (M2 10.1%, M4 9.6%, M6 4.7% used, 408,842 um of wire), setup +1.9 ps
+and hold -107.3 ps on the routed estimate, and a clk_core spread of 235.6 ps
+at SS. With that hold miss, detailed routing was not started.
+
+The top's clock tree is therefore not good enough to route. The run used
+commit f3c2183, with the slice of ``slice-route-3``.
+
+top-cts-2: the slices hung on the register tree
+-----------------------------------------------
+
+``top-cts-2`` took the slices' clock pins off the net before the tree was built,
+as the slice does for its SRAMs, and gave each slice a buffer below its clock
+pin, fed from the net of the register tree whose arrival at FF came nearest
+to, and not after, the registers' mean less the slice's insertion (141 ps).
+The tree builder still put a chain of 16 delay buffers at the root, and the
+registers' mean at FF came to about 425 ps, so the slices had to be fed at 284
+to 332 ps. From the root itself a slice was clocked at 228 to 230 ps, and one
+level below it already at 290 to 307 ps, so the choice was coarse::
+
+    macro u_slice0 from net9728: 306.8 ps, flops 284.3 ps
+    macro u_slice0 from clk_core: 230.3 ps, flops 284.3 ps
+
+After the tree, before repair, setup read -187.1 ps and hold -385.3 ps, both
+worse than in ``top-cts-1`` (-80.8 and -207.8 ps), so the run was stopped and
+the change was not kept. It ran on f3c2183 with the change in
+``flow/cts.tcl``.
+
+Next: find what the 16 delay buffers at the root balance (the clock gates'
+groups are the likely cause), build the top's register tree without them, and
+place the register port in the spine by another means than a region.
