@@ -22,6 +22,7 @@ INCLUDES := $(if $(DESIGN_JSON),$(shell jq -r '.inc[]?' $(DESIGN_JSON)),rtl)
 ifeq ($(LEVEL),stereo_slice)
 BUILD := build/stereo_slice
 FLOORPLAN_SCRIPT := flow/slice_floorplan.tcl
+CTS_SCRIPTS := flow/cts.tcl
 PDN_SCRIPT := flow/slice_pdn.tcl
 LEVEL_SCRIPTS := flow/slice_settings.tcl flow/slice_pins.tcl flow/engine_settings.tcl
 SIGNAL_LAYERS := M2-M5
@@ -33,6 +34,7 @@ BLOCK_DIR :=
 else
 BUILD := build/stereo_engine$(if $(filter revb,$(VARIANT)),-revb)
 FLOORPLAN_SCRIPT := flow/engine_floorplan.tcl
+CTS_SCRIPTS := flow/engine_cts.tcl flow/clock_balance.tcl flow/clock_report.tcl
 PDN_SCRIPT := flow/engine_pdn.tcl
 LEVEL_SCRIPTS := flow/engine_settings.tcl
 SIGNAL_LAYERS := M2-M7
@@ -134,11 +136,11 @@ $(BUILD)/detail_place.odb: $(BUILD)/hash/detail_place
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/logs/detail_place.log > /dev/null
 
 # clock tree, then setup and hold repair against the built tree
-$(BUILD)/hash/cts: $(BUILD)/detail_place.odb flow/cts.tcl $(COMMON) FORCE
+$(BUILD)/hash/cts: $(BUILD)/detail_place.odb $(CTS_SCRIPTS) $(COMMON) FORCE
 	$(call hash,$(MAX_UTILIZATION) $(SLVT_SHARE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(BUILD)/cts.odb: $(BUILD)/hash/cts
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log > /dev/null
+	$(OPENROAD) $(firstword $(CTS_SCRIPTS)) 2>&1 | tee $(BUILD)/logs/cts.log > /dev/null
 
 # global route with repair on its parasitics
 $(BUILD)/hash/global_route: $(BUILD)/cts.odb flow/global_route.tcl flow/clock_report.tcl $(COMMON) FORCE
@@ -236,7 +238,7 @@ ci:
 # Full sign-off from the committed files: each level to GDS, the sign-off command on each
 # (reports in build/signoff/NAME, where the top's levels check finds the slice's), then the
 # project's own scripts. Every step runs, and the target fails at the end if any failed.
-OWN_CHECKS := check_floorplan_final check_scan_shift_final check_xstate check_metrics flat_timing
+OWN_CHECKS := check_floorplan_final check_scan_shift_final check_xstate check_metrics_final flat_timing
 
 signoff:
 	$(MAKE) LEVEL=stereo_slice final views
@@ -254,6 +256,10 @@ check_floorplan_final:
 check_scan_shift_final:
 	$(MAKE) LEVEL=stereo_slice check_scan_shift
 	$(MAKE) LEVEL=stereo_engine check_scan_shift
+
+check_metrics_final:
+	$(MAKE) LEVEL=stereo_slice check_metrics
+	$(MAKE) LEVEL=stereo_engine check_metrics
 
 clean_level:
 	rm -rf $(BUILD)
@@ -285,7 +291,7 @@ OWN_LOGS ?= build/signoff_own
 STA ?= sta -no_init -exit
 export METRICS_STAGE STARTING_UTILIZATION_RANGE TOP_OUT SLICE_OUT
 
-.PHONY: check_metrics flat_timing
+.PHONY: check_metrics check_metrics_final flat_timing
 
 # Each session prints its ok, FAIL, skip and figure lines, and fails unless its log ends in a
 # pass line, so that a crash fails too.

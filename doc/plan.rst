@@ -532,3 +532,40 @@ every gated flop unclocked and its chain hops untimed. The flow repairs with
 ``scan_en`` free, and the final layout is timed in mode ``shift`` at both
 corners with its extracted parasitics. No scan flop may be left unclocked in
 that mode.
+
+Clock trees
+-----------
+
+Inside a slice, the tree builder makes the register tree on M4 and M5 with
+``BUFx8`` and ``BUFx12`` buffers. The SRAM clock pins are taken off the net
+before the tree is built, and each gets a buffer of its own, fed from the net of
+the register tree that clocks it nearest to the registers' mean arrival at FF.
+Left to the tree builder, the macros get a tree of their own that clocks them
+well ahead of the flops, and every SRAM input then needs hold buffers.
+
+At the top, the tree builder puts the slices and the clock gates on one macro
+tree and delays every register branch with chains of buffers against the
+slices' insertion, which spread ``clk_core`` over 230 ps. The top's tree is
+therefore built in three steps (``flow/engine_cts.tcl``):
+
+#. The slices' clock pins come off the net, and the tree builder makes the
+   registers' tree alone, with clock gates and free registers balanced by level
+   and no insertion-delay handling.
+#. The slices get a tree of their own from the port: a ``BUFx12`` at the
+   port, one for each half of the row at the middle of its four pins, and one
+   below each slice's pin. Their long wires load no net of the registers' tree.
+#. Every branch, the slices' included, whose latest sink arrives early gets
+   ``BUFx2`` delay cells ahead of it, top down, until it reaches the target at
+   FF: the arrival that all but 0.5% of the top's registers reach. A slice's
+   sink time is its pin's arrival plus its insertion, taken midway between the
+   shortest and longest clock paths of its timing view. A delay cell grows more
+   from FF to SS than a wire does, so the cells also stop where a branch would
+   come more than 25 ps after the target at SS.
+
+In run ``top-cts-4`` this left the top's registers between 305 and 397 ps at FF
+(mean 378 ps), and the slices' registers within 15 ps of that mean at FF and SS. The
+slices and the top's registers share no clock path below the port, so the 5%
+derates count in full on every path across a slice boundary, and hold repair
+inserts about 10,000 buffers, most of them on the winner records and the
+broadcast.
+

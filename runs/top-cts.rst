@@ -68,3 +68,117 @@ the change was not kept. It ran on f3c2183 with the change in
 Next: find what the 16 delay buffers at the root balance (the clock gates'
 groups are the likely cause), build the top's register tree without them, and
 place the register port in the spine by another means than a region.
+
+top-cts-3: the top's own clock structure, first form
+----------------------------------------------------
+
+The stage was split from the slice's (``flow/engine_cts.tcl``). The slices' clock
+pins came off the net, the tree builder ran with ``-no_insertion_delay
+-balance_levels`` on the registers alone, and a new step
+(``flow/clock_balance.tcl``) added ``BUFx2`` delay cells ahead of every branch
+whose latest register came early at FF. Each slice got a ``BUFx12`` below its
+pin, fed from the net on the way up from the nearest register leaf that brought
+its registers nearest to, and not after, the target.
+
+Without the macro tree the registers' tree alone spread over 153 ps at FF (247
+to 400 ps), with the centre of the spine early and both ends and the register
+port late. Two slices were fed from a net near the root (``net9728``), and the
+long wires to them slowed that net's own registers by up to 75 ps, which the
+balance cannot take back::
+
+    u_slice0 clock from net9728 by slice_clock_buffer_0, 377.5 ps
+    clk_core fast registers 4422 min 330.9 mean 397.4 max 473.5 ps
+
+Hold repair inserted 8,235 buffers and left -24.3 ps on the west input
+registers ``u_framing.right_old_pin``, which the tree clocks 78 ps after the
+mean. Setup was +2.9 ps. Not routed.
+
+top-cts-4: the slices on a tree of their own, balanced at both corners
+----------------------------------------------------------------------
+
+The slices now hang on their own tree from the port (a buffer at the port, one
+for each half of the row, one below each slice), and the balance also stops
+where a branch would pass the SS target by more than 25 ps. Delay cells: 338
+and then 90 on ``clk_core``, 17 and 4 on ``cfg_clk``.
+
+=============================== ============ ============ ============
+clk_core at FF (ps)              min          mean         max
+=============================== ============ ============ ============
+registers' tree alone            247.2        336.0        399.8
+registers, balanced              305.2        378.1        397.0
+slices' registers, own tree      273.8                     311.5
+slices' registers, balanced      375.8                     388.3
+=============================== ============ ============ ============
+
+At SS the registers came to 561 to 704 ps (mean 689) and the slices' registers
+to 674 to 697 ps. Before repair, setup read -67.4 ps and hold -92.8 ps at 3,334
+endpoints. The first run stopped with ``RSZ-0060`` after 9,954 hold buffers, so
+the stage raises the buffer limit as the slice's does. The second inserted
+10,118 hold buffers and ended at setup -5.6 ps, hold +4.1 ps, 38,900 cells, with
+these arrivals (``reports/cts.clock.txt``)::
+
+    clk_core slow registers 4422 insertion_min_ps 526.9 insertion_mean_ps 649.1 insertion_max_ps 669.5 skew_ps 142.7
+    clk_core fast registers 4422 insertion_min_ps 323.8 insertion_mean_ps 404.4 insertion_max_ps 421.5 skew_ps 97.8
+
+The hold buffers are the derates' price. A slice and the register it feeds
+share no clock path below the port, so 5% early and late on about 400 ps of
+insertion at FF count in full::
+
+    355.6  355.6   clock network delay (propagated)
+    152.1  507.7 v u_slice5/win_score[160] (stereo_slice)
+    ...
+    596.4  596.4   clock network delay (propagated)
+          -102.0   slack (VIOLATED)
+
+(from a trial of this structure with the platform's clock wire resistance, so
+the figures are larger than in the run.)
+
+top-grt-2: global route of top-cts-4
+------------------------------------
+
+No overflow on any layer, 402,470 um of wire. Before repair, setup read -75.2
+ps and hold -20.0 ps. Two rounds of repair inserted 2,239 more hold buffers in
+the first and ended at setup -19.4 ps (TNS -29.1 ps), hold +5.8 ps, 42,577 cells
+and 74.5% utilization. The only setup misses are the two reset gates::
+
+    Startpoint: rst_core_n (input port)
+    Endpoint: res_valid (output port clocked by clk_core)
+                                 -19.4   slack (VIOLATED)
+    Startpoint: rst_core_n (input port)
+    Endpoint: pix_ready (output port clocked by clk_core)
+                                  -9.7   slack (VIOLATED)
+
+The reset crosses half the outline from its pin to each gate through four
+``BUFx16f`` long-wire buffers of 57 to 127 ps each at SS. Placed, these paths
+met by 8.3 and 6.7 ps (``top-place-4``). Detailed routing was started with
+them open, since nothing else missed.
+
+top-cts-5: slices fed from the merge registers' branch (trial, not kept)
+------------------------------------------------------------------------
+
+To give a slice and the merge registers that its outputs reach a common clock
+path, a trial fed each slice's buffer from the ungated nets above the clock
+gate of those registers, placed at the feed's sink nearest the slice, and then
+ran the same balance. Counted in the same session before repair:
+
+================================= ============ ==============
+before hold repair, FF             top-cts-4    trial
+================================= ============ ==============
+register inputs missing hold       1,966        1,010
+missing by more than 20 ps         1,282        578
+worst hold slack (ps)              -90.8        -169.9
+worst setup slack (ps)             -63.7        -62.3
+================================= ============ ==============
+
+It halves the hold misses, but ``u_slice0`` at the west end found no feed that
+kept its registers before the target (434 against 403 ps), and a few of the
+top's own registers were left early by the SS bound. It was not routed. It is
+the next change to the top's tree.
+
+revb-cts-1
+----------
+
+Revision B, built alongside on the same scripts, stopped in the clock-tree
+stage's repair with ``RSZ-0025`` (the 75% utilization limit) after its hold
+buffers. Its spine is 6% shorter than the base's, and the 10,000 hold buffers
+of this tree do not fit there. Fewer hold buffers (top-cts-5) come first.
