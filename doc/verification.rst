@@ -192,6 +192,12 @@ all ones, with zero-delay cells built from the Liberty files::
      - final database, after the ECO stage
      - ``workload``, ``stalls``, ``directed``
      - each passes from all four starts
+   * - ``stereo_engine``
+     - synthesized, and final database (``top-route-1``)
+     - all 10 runs of the bench
+     - each passes from all ones and from random starts 1 and 2; from start 3
+       every run stops at time 0 on the SRAM wrapper's one-port assertion in
+       ``u_slice3`` (open, see Known weaknesses)
 
 Own checks on the netlists
 --------------------------
@@ -282,6 +288,14 @@ recorded with it.
 Known weaknesses
 ----------------
 
+At the top, the gate-level runs from random start 3 stop at time 0 on the
+assertion in ``sram_256x128`` that no macro is read and written in one cycle.
+The enables come from flops that no reset has cleared yet, so the assertion
+fires before either reset is applied. The RTL runs and the slice's own gate-level
+runs from all four starts pass. The assertion should be checked only once the
+slice is out of reset, which is an RTL change with this failing run as its
+reason. Until then the miss stays listed.
+
 Run ``reset_sweep`` fails without any mutant at seeds 21 and 23, which are not
 in the run list. There ``rst_core_n`` falls exactly on a ``clk_core`` edge, and
 the bench's core-side check reports ``pix_ready`` high while the reset is low.
@@ -297,6 +311,9 @@ Sign-off timed the routed slice in mode ``shift`` at SS, TT and FF with
 extracted parasitics (run ``slice-route-3``), which is the check named for R9:
 sign-off times the registers behind the clock gates there, setup has 3.6 ns
 to spare, and
-one chain hop misses hold at FF by 0.1 ps. The top is not routed, so its
-shift-mode timing, its gate-level simulation, flat timing of the two levels
-and both own checks on the routed top have not run.
+one chain hop misses hold at FF by 0.1 ps. On the routed top (``top-route-1``)
+sign-off timed mode ``shift`` at SS, TT and FF: setup has 5.0 ns to spare and
+hold 6.6 ps at the least. The four-state check passed on the routed top. The
+scan shift check of the routed top did not finish, since its Verilator build
+was stopped by the memory limit while sign-off ran, and flat timing of the two
+routed levels has not run.

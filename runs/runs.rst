@@ -4,9 +4,9 @@ Runs
 Every figure in the project's documents comes from one of these runs. Timing
 is at the SS corner with scan flops, clock gates, 5% OCV and 28 ps setup
 uncertainty, with ideal clocks until a clock tree is built. Hold is at FF with
-ideal clocks. Overflow and DRC counts need global and detailed routing, which
-only ``slice-route-1`` has reached; its timing is sign-off's, with extracted
-parasitics and a built clock tree.
+ideal clocks. Overflow and DRC counts need global and detailed routing. The routed runs
+give sign-off's timing, with extracted parasitics and a built clock tree,
+unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +153,67 @@ parasitics and a built clock tree.
      - not routed
      - not routed
      - 225,887 (746.982 x 302.40 die)
+   * - ``top-cts-3``
+     - the commit that adds its record
+     - stereo_engine
+     - clock tree of its own form, repaired
+     - +2.9
+     - 0
+     - -24.3
+     - not routed
+     - not routed
+     - 225,887 (746.982 x 302.40 die)
+   * - ``top-cts-4``
+     - the commit that adds its record
+     - stereo_engine
+     - clock tree, slices on their own tree, repaired
+     - -5.6
+     -
+     - +4.1
+     - not routed
+     - not routed
+     - 225,887
+   * - ``top-grt-2``
+     - the commit that adds its record
+     - stereo_engine
+     - global route
+     - -19.4
+     - -29.1
+     - +5.8
+     - 0
+     - not routed
+     - 225,887
+   * - ``top-route-1``
+     - the commit that adds its record
+     - stereo_engine
+     - detailed route, ECO, fill, GDS, sign-off
+     - +4.0
+     - 0
+     - +6.6
+     - 0
+     - 0 (router)
+     - 225,887
+   * - ``top-cts-5``
+     - trial on the same commit (not kept)
+     - stereo_engine
+     - clock tree, before repair
+     - -62.3
+     -
+     - -169.9
+     - not routed
+     - not routed
+     - 225,887
+   * - ``revb-cts-1``
+     - the commit that adds its record
+     - stereo_engine revision B
+     - clock tree, stopped in repair (RSZ-0025)
+     -
+     -
+     -
+     - not routed
+     - not routed
+     - 212,334 (702.162 x 302.40 die)
 
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
-``slice-route-3.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1, grt-1, cts-2),
+``slice-route-3.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-5, grt-1, grt-2, revb-cts-1), ``top-route.rst``,
 ``lanes-1.rst``.

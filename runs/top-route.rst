@@ -1,0 +1,86 @@
+top-route-1: the top to GDS
+===========================
+
+The top of ``top-cts-4`` and ``top-grt-2`` was routed, repaired in the ECO stage and
+filled, and its GDS was streamed with the routed slice inside. It ran on the
+commit that adds this record, with the slice of ``slice-route-3``.
+
+Detailed routing took 41 minutes on eight threads (19.2 GB at peak) and ended
+with no violation and no antenna violation::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+On the extracted parasitics the ECO stage found setup at -45.5 ps (TNS -3,645
+ps), all of it in the merge tree, where the spine registers of ``u_slice3``
+launch about 100 ps after the ``tree1`` registers capture at SS, and hold at
+-1.3 ps. The two reset gates, which missed at global route, met by 23.5 ps
+(``pix_ready``) and 104.6 ps (``res_valid``), since the extracted delays of the
+long reset wires came out well below the global-route estimate. The stage moved 66 port
+registers onto 7 new leaves nearer the mean arrival, repaired 39 slew misses
+with 24 buffers, setup to +5.2 ps, and hold with 25 buffers, and routed the
+whole top again (39 minutes, no violation). The final stage swapped 29 cells
+from LVT to SLVT on the worst paths.
+
+============================== ================== ==================
+figure                          global route        final (flow)
+============================== ================== ==================
+setup at SS (ps)                -19.4               +4.0
+hold at FF (ps)                 +5.8                +7.9
+cells                           42,577              42,635
+SLVT share                      1.3%                1.6%
+clk_core at FF, min/mean/max    329.6/417.4/439.9   287.5/367.6/388.8
+clk_core at SS, min/mean/max    538.0/671.0/705.3   465.5/590.5/626.1
+============================== ================== ==================
+
+Sign-off
+--------
+
+``signoff run signoff/stereo_engine.toml`` ran on this database. A first
+attempt was stopped by the kernel's memory limit while the project's scan shift
+build ran beside it. Its structure and crossings checks had failed for want of
+configuration, and both pass with the entries that the commit adds: the
+register port's 20 unread write-data bits, and its crossings (the handshake
+flags through synchronizers, the held data qualified by them, and the two
+resets). In the second run, these checks passed: lock, size, design,
+equivalence, structure, bench, coverage, mutants, rtl, crossings, placement,
+grid, macros, LVS, parasitics, corners, slack and power.
+
+Slack, from the run's timing tables, in ps:
+
+======= ======= ========= ======= =========
+mode    corner  setup     hold    recovery
+======= ======= ========= ======= =========
+func    SS      +4.0      +6.6    +3,518.7
+func    TT      +88.5     +8.0    +3,546.5
+func    FF      +125.2    +7.9    +3,561.9
+shift   SS      +5,015    +6.6    +9,746.7
+shift   FF      +5,380    +7.9    +9,789.9
+======= ======= ========= ======= =========
+
+Two checks failed::
+
+    FAIL  gatesim      0 of 20 items passed, 247 s
+    FAIL  electrical   9 of 13 items passed, 3140 s
+            fail slew/func/SS: 1 pins over; worst place8507/A 0.3422 ns (at most 0.32)
+
+Every gate-level run passes from all ones and from random starts 1 and 2.
+From start 3 the SRAM wrapper's assertion that no macro is read and written in
+one cycle fires at time 0 in ``u_slice3``, before either reset: both enables
+come from flops that no reset has cleared yet. The assertion needs the
+slice's reset, which is an RTL change. The slew miss is one buffer input;
+an ECO round that upsizes its driver is next. Both are in ``signoff/pending``.
+
+Own checks
+----------
+
+The four-state check passed on the routed top with the routed slices inside::
+
+    8 columns taken, pix_ready high in 75 cycles, res_valid in 8, unknown outputs seen 0 times
+    x-state check: PASS
+
+Utilization and SLVT share passed (``make LEVEL=stereo_engine check_metrics``):
+73.7% at the floorplan, 1.6% SLVT of 42,635 cells, channels of 11.976 um.
+The scan shift check on the routed top did not finish: its Verilator build of
+the flat netlist took 27 GB in one compiler process and was stopped by the
+memory limit while sign-off ran. Flat timing of the routed top has not run.
