@@ -315,5 +315,6 @@ one chain hop misses hold at FF by 0.1 ps. On the routed top (``top-route-1``)
 sign-off timed mode ``shift`` at SS, TT and FF: setup has 5.0 ns to spare and
 hold 6.6 ps at the least. The four-state check passed on the routed top. The
 scan shift check of the routed top did not finish, since its Verilator build
-was stopped by the memory limit while sign-off ran, and flat timing of the two
-routed levels has not run.
+was stopped by the memory limit while sign-off ran. Flat timing of the two
+routed levels ran and fails in mode ``func`` on the balance between the slices'
+and the top's clock trees (``runs/top-route.rst``).

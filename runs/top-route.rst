@@ -44,7 +44,7 @@ register port's 20 unread write-data bits, and its crossings (the handshake
 flags through synchronizers, the held data qualified by them, and the two
 resets). In the second run, these checks passed: lock, size, design,
 equivalence, structure, bench, coverage, mutants, rtl, crossings, placement,
-grid, macros, LVS, parasitics, corners, slack and power.
+grid, macros, LVS, parasitics, corners, slack, power, sdc and constrained.
 
 Slack, from the run's timing tables, in ps:
 
@@ -58,18 +58,27 @@ shift   SS      +5,015    +6.6    +9,746.7
 shift   FF      +5,380    +7.9    +9,789.9
 ======= ======= ========= ======= =========
 
-Two checks failed::
+Three checks failed::
 
     FAIL  gatesim      0 of 20 items passed, 247 s
     FAIL  electrical   9 of 13 items passed, 3140 s
             fail slew/func/SS: 1 pins over; worst place8507/A 0.3422 ns (at most 0.32)
+    FAIL  clocks       12 of 16 items passed, 4178 s
+            fail port_skew/func/SS/clk_core: 0.091769 ns (at most 0.04715), u_reset_sync_ready.u_stage1/CLK at 0.4987, mean 0.5905; 3 of 68 port registers over
+            fail slew/func/TT: 82.591 ps (at most 60), u_framing.column_left_old[3]$_SDFF_PN0_/CLK; 41 of 4540 pins over
 
 Every gate-level run passes from all ones and from random starts 1 and 2.
 From start 3 the SRAM wrapper's assertion that no macro is read and written in
 one cycle fires at time 0 in ``u_slice3``, before either reset: both enables
 come from flops that no reset has cleared yet. The assertion needs the
 slice's reset, which is an RTL change. The slew miss is one buffer input;
-an ECO round that upsizes its driver is next. Both are in ``signoff/pending``.
+an ECO round that upsizes its driver is next. The clock misses come from the
+tree: 41 leaf pins have slow edges, and the tree was balanced on placement
+estimates, while the extracted top tree came out about 80 ps faster at SS
+than at global route (mean 671.0 ps there, 590.5 ps at sign-off). All are in
+``signoff/pending``. The checks for IR drop, routing, the kit's DRC deck,
+exceptions, levels, goals and the record had not finished when this record
+was written.
 
 Own checks
 ----------
@@ -83,4 +92,23 @@ Utilization and SLVT share passed (``make LEVEL=stereo_engine check_metrics``):
 73.7% at the floorplan, 1.6% SLVT of 42,635 cells, channels of 11.976 um.
 The scan shift check on the routed top did not finish: its Verilator build of
 the flat netlist took 27 GB in one compiler process and was stopped by the
-memory limit while sign-off ran. Flat timing of the routed top has not run.
+memory limit while sign-off ran.
+
+Flat timing (``make flat_timing``, both netlists and the sign-off SPEFs in one
+timer) fails, from the same cause as the clock misses::
+
+    FAIL clk_core func slow: insertion at the slices 685.0 ps mean (42808 registers, 635.9 to 774.4), at the top 590.5 ps mean (4422 registers, 465.5 to 626.1), 94.5 ps apart (at most 47.2)
+    FAIL setup func slow: WNS -85.3 ps, TNS -2718.2 ps
+    FAIL hold func slow: WNS -64.6 ps
+    FAIL clk_core func fast: insertion at the slices 419.3 ps mean (42808 registers, 397.4 to 475.1), at the top 367.6 ps mean (4422 registers, 287.5 to 388.8), 51.7 ps apart (at most 47.2)
+    FAIL hold func fast: WNS -25.4 ps
+
+Flat, the port budgets count from the mean of all 47,230 registers, which the
+slices' late trees pull 130 ps past the top's own, so the west input registers
+miss setup by 85 ps. Sign-off, which takes the slices by their views and the
+mean over the top's registers alone, meets. In mode ``shift`` the flat setup
+has 5.0 ns to spare and hold 7.0 ps at SS.
+
+Next: balance the slices' tree against the top's once more on the extracted
+database, as an ECO step that removes or adds delay cells ahead of the slice
+buffers, and bound the leaves' slew in the clock-tree stage.
