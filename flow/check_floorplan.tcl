@@ -91,7 +91,15 @@ if {!$floating} {
 if {[catch {check_placement} message]} {
     fail "check_placement: $message"
 }
-set percent [utilization]
+# filler cells of the final stage count as free area
+set used 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_SPACER"} {
+        set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+    }
+}
+set percent [expr {100.0 * $used / [[[ord::get_db_block] getCoreArea] area]}]
 lassign $::env(UTILIZATION_RANGE) low high
 if {$percent < $low || $percent > $high} {
     fail "utilization [format %.1f $percent]% outside $low to $high%"

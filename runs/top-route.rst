@@ -58,7 +58,7 @@ shift   SS      +5,015    +6.6    +9,746.7
 shift   FF      +5,380    +7.9    +9,789.9
 ======= ======= ========= ======= =========
 
-Three checks failed::
+Among the checks that failed::
 
     FAIL  gatesim      0 of 20 items passed, 247 s
     FAIL  electrical   9 of 13 items passed, 3140 s
@@ -76,9 +76,21 @@ an ECO round that upsizes its driver is next. The clock misses come from the
 tree: 41 leaf pins have slow edges, and the tree was balanced on placement
 estimates, while the extracted top tree came out about 80 ps faster at SS
 than at global route (mean 671.0 ps there, 590.5 ps at sign-off). All are in
-``signoff/pending``. The checks for IR drop, routing, the kit's DRC deck,
-exceptions, levels, goals and the record had not finished when this record
-was written.
+``signoff/pending``.
+
+The rest of the run::
+
+    PASS  routing      6 of 6 items passed, 4342 s
+    FAIL  ir           0 of 2 items passed, 4756 s
+            fail drop/VDD: 3.0499 % (at most 2), 21.3 mV at hold13872 (480.087, 28.89)
+            fail drop/VSS: 3.6129 % (at most 2), 25.3 mV at u_slice2 (218.337, 83.483)
+    PASS  drc          3 of 3 items passed, 4798 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL stereo_engine (not signed off): 24 passed; failed: gatesim, ir, clocks, electrical, levels
+
+The static drop, at 337.9 mW, is 1.5 to 1.8 times the top's 2% share, and
+``levels`` fails because the slice has not passed a whole run. The run's
+figures are in ``runs/signoff.csv``.
 
 Own checks
 ----------
@@ -90,6 +102,11 @@ The four-state check passed on the routed top with the routed slices inside::
 
 Utilization and SLVT share passed (``make LEVEL=stereo_engine check_metrics``):
 73.7% at the floorplan, 1.6% SLVT of 42,635 cells, channels of 11.976 um.
+The floorplan and scan check on the final database (``CHECK_STAGE=final``)
+passes every item but the two ``clk_core`` chains of 2,207 flops, which are
+listed already. It first also failed on utilization, 97.4% against 70 to 85%,
+because it counted the filler cells; it now leaves them out and reads 74.5%
+(the slice's final database: 59.2%).
 The scan shift check on the routed top did not finish: its Verilator build of
 the flat netlist took 27 GB in one compiler process and was stopped by the
 memory limit while sign-off ran.
