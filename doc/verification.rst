@@ -238,7 +238,7 @@ check passed::
     4 chains, 5351 flops, 1538 shift cycles, 180 s
     scan shift check: PASS
 
-The top is not routed yet, so the scan shift check at the top ran on the placed
+Before the top was routed, the scan shift check at the top ran on the placed
 top with the routed slice netlist inside::
 
     python3 flow/check_scan_shift.py stereo_engine --stage detail_place \
@@ -254,7 +254,8 @@ item. The four-state check ran on the same netlists::
         --slice-netlist build/stereo_slice/final.v
 
 It passed with no unknown output. All eight columns were taken, and
-``pix_ready`` was high in 75 cycles and ``res_valid`` in 8.
+``pix_ready`` was high in 75 cycles and ``res_valid`` in 8. Both checks
+passed again on the routed top (``top-route-1``) with the same figures.
 
 Each check was seen to fail on a faulty copy of these netlists:
 
@@ -313,8 +314,9 @@ sign-off times the registers behind the clock gates there, setup has 3.6 ns
 to spare, and
 one chain hop misses hold at FF by 0.1 ps. On the routed top (``top-route-1``)
 sign-off timed mode ``shift`` at SS, TT and FF: setup has 5.0 ns to spare and
-hold 6.6 ps at the least. The four-state check passed on the routed top. The
-scan shift check of the routed top did not finish, since its Verilator build
-was stopped by the memory limit while sign-off ran. Flat timing of the two
+hold 6.6 ps at the least. The four-state check and the scan shift check
+passed on the routed top: 35 chains and 47,332 flops, each chain flushed, the
+two top ``clk_core`` chains at 2,207 flops (review case R11, still over the
+intended 1,500). Flat timing of the two
 routed levels ran and fails in mode ``func`` on the balance between the slices'
 and the top's clock trees (``runs/top-route.rst``).

@@ -107,9 +107,15 @@ passes every item but the two ``clk_core`` chains of 2,207 flops, which are
 listed already. It first also failed on utilization, 97.4% against 70 to 85%,
 because it counted the filler cells; it now leaves them out and reads 74.5%
 (the slice's final database: 59.2%).
-The scan shift check on the routed top did not finish: its Verilator build of
-the flat netlist took 27 GB in one compiler process and was stopped by the
-memory limit while sign-off ran.
+The scan shift check on the routed top passed once sign-off had finished. Its
+Verilator build of the flat netlist takes 28 GB in one compiler process, and a
+first attempt beside sign-off was stopped by the memory limit::
+
+    ok   chain 32 clk_core: 2207 flops, flushed in 2207 shifts
+    ok   chain 33 clk_core: 2207 flops, flushed in 2207 shifts
+    ok   chain 34 cfg_clk: 110 flops, flushed in 110 shifts
+    35 chains, 47332 flops, 2407 shift cycles, 3523 s
+    scan shift check: PASS
 
 Flat timing (``make flat_timing``, both netlists and the sign-off SPEFs in one
 timer) fails, from the same cause as the clock misses::
