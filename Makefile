@@ -23,6 +23,7 @@ ifeq ($(LEVEL),stereo_slice)
 BUILD := build/stereo_slice
 FLOORPLAN_SCRIPT := flow/slice_floorplan.tcl
 CTS_SCRIPTS := flow/cts.tcl
+ECO_SCRIPTS := flow/eco.tcl
 PDN_SCRIPT := flow/slice_pdn.tcl
 LEVEL_SCRIPTS := flow/slice_settings.tcl flow/slice_pins.tcl flow/engine_settings.tcl
 SIGNAL_LAYERS := M2-M5
@@ -35,6 +36,7 @@ else
 BUILD := build/stereo_engine$(if $(filter revb,$(VARIANT)),-revb)
 FLOORPLAN_SCRIPT := flow/engine_floorplan.tcl
 CTS_SCRIPTS := flow/engine_cts.tcl flow/clock_balance.tcl flow/clock_report.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/clock_balance.tcl
 PDN_SCRIPT := flow/engine_pdn.tcl
 LEVEL_SCRIPTS := flow/engine_settings.tcl
 SIGNAL_LAYERS := M2-M7
@@ -47,6 +49,7 @@ endif
 BLOCK_LEF := $(foreach block,$(BLOCKS),$(BLOCK_DIR)/views/$(block).lef)
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),slow $(BLOCK_DIR)/views/$(block)_slow.lib fast $(BLOCK_DIR)/views/$(block)_fast.lib)
 BLOCK_LIBS := $(filter-out slow fast,$(BLOCK_VIEWS))
+BLOCK_INSERTION := $(foreach block,$(BLOCKS),$(foreach corner,fast slow,$(BLOCK_DIR)/views/$(block)_$(corner).insertion))
 
 PERIOD_PS := 943
 SYNTH_VT := L
@@ -62,14 +65,15 @@ CHECK_STAGE ?= global_place
 export FLOW_DIR := flow
 export DESIGN := $(LEVEL)
 export OUT := $(BUILD)
-export PLATFORM_DIR THREADS VARIANT SOURCES INCLUDES PERIOD_PS SYNTH_VT SYNC_MODULES BLOCKS BLOCK_LEF BLOCK_VIEWS
+export PLATFORM_DIR THREADS VARIANT SOURCES INCLUDES PERIOD_PS SYNTH_VT SYNC_MODULES BLOCKS BLOCK_LEF BLOCK_VIEWS BLOCK_INSERTION
 export FLOW_SDC UTILIZATION UTILIZATION_RANGE PLACE_DENSITY MAX_UTILIZATION SLVT_SHARE CHAIN_LIMIT
 export SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS CHECK_STAGE
 
 COMMON := flow/asap7.tcl flow/open.tcl $(FLOW_SDC)
 
 # A stage reruns when the content of its inputs or settings changes: its hash file is
-# rewritten only then, and the stage depends on the hash file alone.
+# rewritten only then, and the stage depends on the hash file alone. Every stage that times
+# the design counts a hardened block's timing views among its inputs.
 define hash
 	@mkdir -p $(@D)
 	@{ md5sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
@@ -122,28 +126,28 @@ $(BUILD)/scan.odb: $(BUILD)/hash/scan
 	$(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(BUILD)/logs/scan.log > /dev/null
 
 # global placement, chains, port buffers and electrical repair
-$(BUILD)/hash/global_place: $(BUILD)/scan.odb flow/place.tcl flow/scan_stitch.tcl $(COMMON) FORCE
+$(BUILD)/hash/global_place: $(BUILD)/scan.odb flow/place.tcl flow/scan_stitch.tcl $(COMMON) $(BLOCK_LIBS) FORCE
 	$(call hash,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(SCAN_CHAINS))
 
 $(BUILD)/global_place.odb: $(BUILD)/hash/global_place
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/global_place.log > /dev/null
 
 # legalization and setup repair
-$(BUILD)/hash/detail_place: $(BUILD)/global_place.odb flow/detail_place.tcl $(COMMON) FORCE
+$(BUILD)/hash/detail_place: $(BUILD)/global_place.odb flow/detail_place.tcl $(COMMON) $(BLOCK_LIBS) FORCE
 	$(call hash,$(MAX_UTILIZATION) $(SLVT_SHARE))
 
 $(BUILD)/detail_place.odb: $(BUILD)/hash/detail_place
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/logs/detail_place.log > /dev/null
 
 # clock tree, then setup and hold repair against the built tree
-$(BUILD)/hash/cts: $(BUILD)/detail_place.odb $(CTS_SCRIPTS) $(COMMON) FORCE
+$(BUILD)/hash/cts: $(BUILD)/detail_place.odb $(CTS_SCRIPTS) $(COMMON) $(BLOCK_INSERTION) $(BLOCK_LIBS) FORCE
 	$(call hash,$(MAX_UTILIZATION) $(SLVT_SHARE) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(BUILD)/cts.odb: $(BUILD)/hash/cts
 	$(OPENROAD) $(firstword $(CTS_SCRIPTS)) 2>&1 | tee $(BUILD)/logs/cts.log > /dev/null
 
 # global route with repair on its parasitics
-$(BUILD)/hash/global_route: $(BUILD)/cts.odb flow/global_route.tcl flow/clock_report.tcl $(COMMON) FORCE
+$(BUILD)/hash/global_route: $(BUILD)/cts.odb flow/global_route.tcl flow/clock_report.tcl $(COMMON) $(BLOCK_LIBS) FORCE
 	$(call hash,$(MAX_UTILIZATION) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(BUILD)/global_route.odb: $(BUILD)/hash/global_route
@@ -157,14 +161,14 @@ $(BUILD)/detail_route.odb: $(BUILD)/hash/detail_route
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/detail_route.log > /dev/null
 
 # last setup and hold repairs on extracted parasitics, with the touched nets routed again
-$(BUILD)/hash/eco: $(BUILD)/detail_route.odb flow/eco.tcl $(COMMON) FORCE
+$(BUILD)/hash/eco: $(BUILD)/detail_route.odb $(ECO_SCRIPTS) $(COMMON) $(BLOCK_INSERTION) $(BLOCK_LIBS) FORCE
 	$(call hash,$(MAX_UTILIZATION) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(BUILD)/eco.odb: $(BUILD)/hash/eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log > /dev/null
 
 # fill, then the final database, DEF and netlist
-$(BUILD)/hash/final: $(BUILD)/eco.odb flow/finish.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_report.tcl $(COMMON) FORCE
+$(BUILD)/hash/final: $(BUILD)/eco.odb flow/finish.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_report.tcl $(COMMON) $(BLOCK_LIBS) FORCE
 	$(call hash,)
 
 $(BUILD)/final.odb: $(BUILD)/hash/final
@@ -194,11 +198,12 @@ ifneq ($(BLOCKS),)
 $(BLOCK_LEF): FORCE
 	$(MAKE) LEVEL=stereo_slice views
 
-$(BLOCK_LIBS): $(BLOCK_LEF) ;
+$(BLOCK_LIBS) $(BLOCK_INSERTION): $(BLOCK_LEF) ;
 endif
 
-# abstract and one Liberty view a corner from the routed level, each corner in a session of
-# its own, because a session with several corners gives the fast view the slow delays
+# abstract, one Liberty view and the registers' mean clock insertion a corner from the routed
+# level, each corner in a session of its own, because a session with several corners gives the
+# fast view the slow delays
 $(BUILD)/hash/views: $(BUILD)/final.odb flow/views.tcl $(COMMON) FORCE
 	$(call hash,)
 

@@ -557,10 +557,31 @@ therefore built in three steps (``flow/engine_cts.tcl``):
 #. Every branch, the slices' included, whose latest sink arrives early gets
    ``BUFx2`` delay cells ahead of it, top down, until it reaches the target at
    FF: the arrival that all but 0.5% of the top's registers reach. A slice's
-   sink time is its pin's arrival plus its insertion, taken midway between the
-   shortest and longest clock paths of its timing view. A delay cell grows more
-   from FF to SS than a wire does, so the cells also stop where a branch would
-   come more than 25 ps after the target at SS.
+   sink time is its pin's arrival plus the mean insertion of its registers
+   behind that pin, early at FF and late at SS, which the slice's views stage
+   measures on its extracted parasitics, one corner a session. A delay cell
+   grows more from FF to SS than a wire does, so the cells also stop where a
+   branch would come more than 25 ps after the target at SS.
+#. The slices are then matched to the top's registers' mean: delay cells ahead
+   of the registers' root move all the top's registers, and delay cells ahead of
+   a slice's buffer move that slice, in the counts that leave the largest
+   difference, at FF or SS and for any slice, smallest.
+
+The placement estimates of the tree's wires differ from extraction by up to
+100 ps at SS, so the ECO stage balances again on the extracted parasitics
+(``flow/eco.tcl``): the slices against the registers' mean as above; port
+registers more than 20 ps off their clock's mean at SS get a leaf buffer of
+their own, fed from the net up their branch, with the delay cells, that brings
+them closest to the mean at SS and FF; and a leaf whose registers see more than
+55 ps of clock slew at SS is split in two along its longer side. Every decision
+is taken on the extracted timing before any edit.
+
+Until run ``top-route-2``, the slice's timing views were written without its
+parasitics: the extraction never reached the timer, and the views' clock paths
+were those of a slice without wires (FF 116 ps midway, against 166 ps of mean
+register insertion with wires). The top of ``top-route-1`` was balanced and
+signed off against those views; flat timing showed the slices' registers
+51.7 ps (FF) and 94.5 ps (SS) after the top's.
 
 In run ``top-cts-4`` this left the top's registers between 305 and 397 ps at FF
 (mean 378 ps), and the slices' registers within 15 ps of that mean at FF and SS. The

@@ -4,32 +4,39 @@ namespace eval clock_balance {
     variable slow_slice_offset 0.0
     variable delay_master BUFx2_ASAP7_75t_L
     variable delay_count 0
+    # placement: wires are estimated again after each edit; spef: the extracted parasitics
+    # stay, and each decision is taken on them before any edit
+    variable parasitics placement
 
-    # midway between the view's shortest and longest clock path of a slice, in ps
+    proc estimate {} {
+        variable parasitics
+        if {$parasitics eq "placement"} {
+            estimate_parasitics -placement
+        }
+    }
+
+    # A slice's registers' mean clock insertion behind its clock pin, in ps, from the file that
+    # the slice's views stage writes: early at FF, late at SS, the figures that hold and the
+    # tolerance below bind on.
     proc slice_insertion {slice {corner fast}} {
         set block [ord::get_db_block]
         set master [[[$block findInst $slice] getMaster] getName]
-        set view ""
-        foreach {view_corner file} [string trim $::env(BLOCK_VIEWS)] {
-            if {$view_corner eq $corner && [string match */${master}_$corner.lib $file]} {
-                set view $file
+        set file ""
+        foreach candidate [string trim $::env(BLOCK_INSERTION)] {
+            if {[string match */${master}_$corner.insertion $candidate]} {
+                set file $candidate
             }
         }
-        if {$view eq ""} {
-            error "no $corner view of $master in BLOCK_VIEWS"
+        if {$file eq ""} {
+            error "no $corner insertion of $master in BLOCK_INSERTION"
         }
-        set handle [open $view]
+        set handle [open $file]
         set text [read $handle]
         close $handle
-        set paths {}
-        foreach kind {min max} {
-            set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("([0-9.]+)"\);}]
-            if {![regexp $pattern $text -> rise fall]} {
-                error "$view has no ${kind}_clock_tree_path"
-            }
-            lappend paths [expr {($rise + $fall) / 2.0}]
+        if {![regexp {early_mean_ps ([0-9.]+) late_mean_ps ([0-9.]+)} $text -> early late]} {
+            error "$file not understood: $text"
         }
-        return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+        return [expr {$corner eq "fast" ? $early : $late}]
     }
 
     proc is_register {inst} {
@@ -150,6 +157,10 @@ namespace eval clock_balance {
         set feed [$iterm getNet]
         lassign [[$iterm getInst] getLocation] x y
         for {set step 0} {$step < $count} {incr step} {
+            # a later session starts past the names that an earlier one gave
+            while {[$block findInst clock_delay_$delay_count] ne "NULL" || [$block findNet clock_delay_net_$delay_count] ne "NULL"} {
+                incr delay_count
+            }
             set cell [odb::dbInst_create $block $master clock_delay_$delay_count]
             set net [odb::dbNet_create $block clock_delay_net_$delay_count]
             $net setSigType CLOCK
@@ -169,7 +180,7 @@ namespace eval clock_balance {
     # added. The steps also stop where the branch would pass the SS target by more than
     # the tolerance, since a delay cell grows more from FF to SS than a wire does.
     proc balance {clock target slow_target tolerance} {
-        estimate_parasitics -placement
+        estimate
         set late {}
         latest [root_net $clock] late
         lassign [measure_step] step slow_step
@@ -203,12 +214,17 @@ namespace eval clock_balance {
         }
         puts [format "%s: %d delay cells on %d branches, step %.1f ps at FF and %.1f at SS, targets %.1f and %.1f ps" \
             $clock $cells [llength $inserted] $step $slow_step $target $slow_target]
-        estimate_parasitics -placement
+        estimate
     }
 
-    # delay of one delay cell driving the next, at FF and SS, from a trial pair that is removed again
+    # delay of one delay cell driving the next, at FF and SS, from a trial pair that is removed
+    # again, or on extracted parasitics from the chains already in the tree
     proc measure_step {} {
         variable delay_master
+        variable parasitics
+        if {$parasitics eq "spef"} {
+            return [chain_step]
+        }
         set block [ord::get_db_block]
         set master [[ord::get_db] findMaster $delay_master]
         set core [$block getCoreArea]
@@ -228,14 +244,14 @@ namespace eval clock_balance {
             lappend nets $net
         }
         [[lindex $cells 0] findITerm A] connect [$source getNet]
-        estimate_parasitics -placement
+        estimate
         set steps {}
         foreach property {arrival_min_rise arrival_max_rise} {
             lappend steps [expr {[get_property [get_pins clock_delay_probe_c/A] $property] - [get_property [get_pins clock_delay_probe_b/A] $property]}]
         }
         foreach cell $cells { odb::dbInst_destroy $cell }
         foreach net $nets { odb::dbNet_destroy $net }
-        estimate_parasitics -placement
+        estimate
         return $steps
     }
 
@@ -320,5 +336,338 @@ namespace eval clock_balance {
         }
         close $report
         puts [exec cat $out/reports/$stage.arrivals.txt]
+    }
+
+    # the median delay of a delay cell that drives another, from the tree as it stands
+    proc chain_step {} {
+        variable delay_master
+        set fast {}
+        set slow {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] ne $delay_master || ![string match clock_delay_* [$inst getName]]} continue
+            set output [clock_output $inst]
+            if {$output eq "NULL"} continue
+            set loads {}
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            if {[llength $loads] != 1} continue
+            set next [lindex $loads 0]
+            if {[[[$next getInst] getMaster] getName] ne $delay_master} continue
+            lassign [arrivals [$inst findITerm A]] fast_in slow_in
+            lassign [arrivals $next] fast_out slow_out
+            lappend fast [expr {$fast_out - $fast_in}]
+            lappend slow [expr {$slow_out - $slow_in}]
+        }
+        if {[llength $fast] < 5} {
+            error "only [llength $fast] chained delay cells to measure a step on"
+        }
+        set middle [expr {[llength $fast] / 2}]
+        return [list [lindex [lsort -real $fast] $middle] [lindex [lsort -real $slow] $middle]]
+    }
+
+    # mean early arrival at FF and late arrival at SS of a clock's registers at this level
+    proc register_means {clock} {
+        set fast {}
+        set slow {}
+        foreach net [tree_nets $clock] {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+                    lassign [arrivals $iterm] early late
+                    lappend fast $early
+                    lappend slow $late
+                }
+            }
+        }
+        if {![llength $fast]} {
+            error "no registers on $clock"
+        }
+        return [list [expr {[tcl::mathop::+ {*}$fast] / [llength $fast]}] [expr {[tcl::mathop::+ {*}$slow] / [llength $slow]}]]
+    }
+
+    # registers and slices below a tree net
+    proc below {net} {
+        set registers 0
+        set blocks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                incr blocks
+            } elseif {[is_register $inst]} {
+                incr registers
+            } else {
+                set output [clock_output $inst]
+                if {$output eq "NULL"} continue
+                lassign [below [$output getNet]] deeper_registers deeper_blocks
+                incr registers $deeper_registers
+                incr blocks $deeper_blocks
+            }
+        }
+        return [list $registers $blocks]
+    }
+
+    # the clock input of the highest tree cell that clocks every register of this level and no slice
+    proc register_root {clock} {
+        set net [root_net $clock]
+        set total [lindex [below $net] 0]
+        for {set depth 0} {$depth < 64} {incr depth} {
+            set mixed ""
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock] || [is_register $inst]} continue
+                set output [clock_output $inst]
+                if {$output eq "NULL"} continue
+                lassign [below [$output getNet]] registers blocks
+                if {$registers == $total && $blocks == 0} {
+                    return $iterm
+                }
+                if {$registers == $total} {
+                    set mixed $output
+                }
+            }
+            if {$mixed eq ""} {
+                error "the registers of $clock share no tree cell apart from the slices"
+            }
+            set net [$mixed getNet]
+        }
+        error "no register root on $clock within 64 levels"
+    }
+
+    # the clock input of the buffer that drives a slice's clock pin
+    proc slice_feed {slice} {
+        set net [[[ord::get_db_block] findInst $slice] findITerm clk_core]
+        set net [$net getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                return [[$iterm getInst] findITerm A]
+            }
+        }
+        error "no buffer drives the clock pin of $slice"
+    }
+
+    # The slices' registers against this level's on average, at FF and at SS: delay cells ahead
+    # of the registers' root move all of this level's registers later, and delay cells ahead of
+    # a slice's own buffer move that slice. The counts are those that leave the largest mean
+    # difference, at either corner and for any slice, smallest.
+    proc match_slices {clock slices} {
+        lassign [register_means $clock] top_fast top_slow
+        lassign [measure_step] step slow_step
+        set apart {}
+        foreach slice $slices {
+            lassign [sink_arrival [[[ord::get_db_block] findInst $slice] findITerm clk_core]] fast slow
+            lappend apart [list $slice [expr {$fast - $top_fast}] [expr {$slow - $top_slow}]]
+        }
+        set best ""
+        for {set root 0} {$root <= 30} {incr root} {
+            set worst 0.0
+            set counts {}
+            foreach entry $apart {
+                lassign $entry slice fast slow
+                set slice_best ""
+                for {set own 0} {$own <= 30} {incr own} {
+                    set error [expr {max(abs($fast + ($own - $root) * $step), abs($slow + ($own - $root) * $slow_step))}]
+                    if {$slice_best eq "" || $error < [lindex $slice_best 1] - 0.05} {
+                        set slice_best [list $own $error]
+                    }
+                }
+                dict set counts $slice [lindex $slice_best 0]
+                set worst [expr {max($worst, [lindex $slice_best 1])}]
+            }
+            if {$best eq "" || $worst < [lindex $best 1] - 0.05} {
+                set best [list $root $worst $counts]
+            }
+        }
+        lassign $best root worst counts
+        foreach entry $apart {
+            lassign $entry slice fast slow
+            puts [format "%s: %s %+.1f ps at FF and %+.1f at SS from the registers' mean" $clock $slice $fast $slow]
+        }
+        set root_iterm [register_root $clock]
+        set feeds [lmap slice $slices {slice_feed $slice}]
+        if {$root} {
+            insert_delay $root_iterm $root
+        }
+        set cells $root
+        foreach slice $slices feed $feeds {
+            set own [dict get $counts $slice]
+            if {$own} {
+                insert_delay $feed $own
+                incr cells $own
+            }
+        }
+        puts [format "%s: %d delay cells ahead of the registers' root (%s), %s at the slices; step %.1f ps at FF and %.1f at SS; at most %.1f ps apart now" \
+            $clock $root [[$root_iterm getInst] getName] [dict values $counts] $step $slow_step $worst]
+        estimate
+        return $cells
+    }
+
+    # the instance that drives a net, or ""
+    proc driver_of {net} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                return [$iterm getInst]
+            }
+        }
+        return ""
+    }
+
+    # Port registers more than the tolerance off their clock's mean arrival at SS, grouped by
+    # the leaf that clocks them, get a buffer of their own at their centre. It is fed from the
+    # net up the leaf's branch, with delay cells ahead of it, for which the group comes closest
+    # to the mean at SS and at FF. Decisions are taken on the extracted parasitics first.
+    proc port_groups {clock registers tolerance} {
+        set block [ord::get_db_block]
+        lassign [register_means $clock] mean_fast mean_slow
+        lassign [measure_step] step slow_step
+        set groups {}
+        foreach inst $registers {
+            set pin [$inst findITerm CLK]
+            if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+            if {[lsearch -exact [tree_nets_cached $clock] [[$pin getNet] getName]] < 0} continue
+            lassign [arrivals $pin] fast slow
+            if {abs($slow - $mean_slow) > $tolerance} {
+                dict lappend groups [[$pin getNet] getName] $inst
+            }
+        }
+        set plans {}
+        dict for {leaf_name insts} $groups {
+            set driver [driver_of [$block findNet $leaf_name]]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                puts "$clock port registers on $leaf_name: no buffer drives them"
+                continue
+            }
+            set fast 0.0
+            set slow 0.0
+            foreach inst $insts {
+                lassign [arrivals [$inst findITerm CLK]] early late
+                set fast [expr {$fast + $early / [llength $insts]}]
+                set slow [expr {$slow + $late / [llength $insts]}]
+            }
+            lassign [arrivals [$driver findITerm A]] driver_fast driver_slow
+            set leaf_fast [expr {$fast - $driver_fast}]
+            set leaf_slow [expr {$slow - $driver_slow}]
+            set best [list "" 0 [expr {max(abs($fast - $mean_fast), abs($slow - $mean_slow))}]]
+            set buffer $driver
+            while {$buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
+                set feed [[$buffer findITerm A] getNet]
+                lassign [arrivals [$buffer findITerm A]] feed_fast feed_slow
+                for {set count 0} {$count <= 8} {incr count} {
+                    set error [expr {max(abs($feed_fast + $count * $step + $leaf_fast - $mean_fast), \
+                        abs($feed_slow + $count * $slow_step + $leaf_slow - $mean_slow))}]
+                    if {$error < [lindex $best 2] - 2.0} {
+                        set best [list $feed $count $error]
+                    }
+                }
+                set buffer [driver_of $feed]
+            }
+            lassign $best feed count error
+            if {$feed eq ""} {
+                puts [format "%s port registers on %s: %d at %+.1f ps at SS and %+.1f at FF from the mean, no better feed" \
+                    $clock $leaf_name [llength $insts] [expr {$slow - $mean_slow}] [expr {$fast - $mean_fast}]]
+                continue
+            }
+            lappend plans [list $insts $feed $count]
+            puts [format "%s port registers on %s: %d at %+.1f ps at SS and %+.1f at FF from the mean, now from %s and %d delay cells, about %.1f ps off" \
+                $clock $leaf_name [llength $insts] [expr {$slow - $mean_slow}] [expr {$fast - $mean_fast}] [$feed getName] $count $error]
+        }
+        set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+        set index 0
+        foreach plan $plans {
+            lassign $plan insts feed count
+            while {[$block findInst port_clock_buffer_$index] ne "NULL" || [$block findNet port_clock_$index] ne "NULL"} {
+                incr index
+            }
+            set x 0
+            set y 0
+            foreach inst $insts {
+                lassign [$inst getLocation] inst_x inst_y
+                incr x $inst_x
+                incr y $inst_y
+            }
+            set buffer [odb::dbInst_create $block $master port_clock_buffer_$index]
+            $buffer setLocation [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block port_clock_$index]
+            $net setSigType CLOCK
+            [$buffer findITerm Y] connect $net
+            [$buffer findITerm A] connect $feed
+            if {$count} {
+                insert_delay [$buffer findITerm A] $count
+            }
+            foreach inst $insts {
+                set pin [$inst findITerm CLK]
+                $pin disconnect
+                $pin connect $net
+            }
+        }
+        puts "$clock: [llength $plans] port register groups on new leaves"
+    }
+
+    variable tree_cache {}
+    proc tree_nets_cached {clock} {
+        variable tree_cache
+        if {![dict exists $tree_cache $clock]} {
+            dict set tree_cache $clock [lmap net [tree_nets $clock] {$net getName}]
+        }
+        return [dict get $tree_cache $clock]
+    }
+
+    # A leaf whose registers' clock pins see more than the limit of slew at SS is split in
+    # two along its longer side: a copy of its buffer, on the same feed, takes the far half.
+    proc split_leaves {clock limit} {
+        set block [ord::get_db_block]
+        set splits {}
+        foreach net [tree_nets $clock] {
+            set driver [driver_of $net]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+            set sinks {}
+            set worst 0.0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || ![is_register [$iterm getInst]]} continue
+                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+                lappend sinks $iterm
+            }
+            if {$worst > $limit && [llength $sinks] >= 2} {
+                lappend splits [list $net $driver $sinks $worst]
+            }
+        }
+        set index 0
+        foreach split $splits {
+            lassign $split net driver sinks worst
+            set points [lmap iterm $sinks {concat [list $iterm] [[$iterm getInst] getLocation]}]
+            set xs [lmap point $points {lindex $point 1}]
+            set ys [lmap point $points {lindex $point 2}]
+            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+            set points [lsort -integer -index $axis $points]
+            set half [expr {[llength $points] / 2}]
+            set near [lrange $points 0 $half-1]
+            set far [lrange $points $half end]
+            while {[$block findInst clock_split_$index] ne "NULL" || [$block findNet clock_split_net_$index] ne "NULL"} {
+                incr index
+            }
+            set copy [odb::dbInst_create $block [$driver getMaster] clock_split_$index]
+            set copy_net [odb::dbNet_create $block clock_split_net_$index]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect [[$driver findITerm A] getNet]
+            [$copy findITerm Y] connect $copy_net
+            foreach group [list $near $far] inst [list $driver $copy] {
+                set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+                set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+            }
+            foreach point $far {
+                set iterm [lindex $point 0]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            puts [format "%s: leaf %s split, %d and %d registers, %.1f ps of slew at SS" $clock [$net getName] [llength $near] [llength $far] $worst]
+        }
+        return [llength $splits]
     }
 }

@@ -80,91 +80,120 @@ foreach term [$block getBTerms] {
     }
 }
 
-set arrivals {}
-foreach pin [sta::all_registers -clock_pins] {
-    lappend arrivals [get_property $pin arrival_max_rise]
-}
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-
-# Port registers off the mean are grouped by the leaf that clocks them. Each group gets a
-# buffer of its own at its centre, fed from the net up the leaf's branch whose arrival plus the
-# leaf's own delay comes closest to the mean.
-set groups {}
-dict for {name inst} $registers {
-    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
-    if {abs($arrival - $mean) > 20} {
-        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
-    }
-}
-
-set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set index 0
-set moved 0
-dict for {leaf_name insts} $groups {
-    set leaf [$block findNet $leaf_name]
-    set driver ""
-    foreach iterm [$leaf getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+if {[llength [string trim $::env(BLOCKS)]]} {
+    # A level with slices balances its tree again here, on the extracted parasitics: the
+    # slices against its registers' mean, the port registers against their clock's mean,
+    # and leaves that give more than 55 ps of slew at SS (sign-off allows 60 at TT) are split.
+    source $::env(FLOW_DIR)/clock_balance.tcl
+    set clock_balance::parasitics spef
+    set slices {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend slices [$inst getName]
         }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-    set arrivals [lmap inst $insts {get_property [get_pins [$inst getName]/CLK] arrival_max_rise}]
-    set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set leaf_delay [expr {$arrival - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+    set slices [lsort -dictionary $slices]
+    set clock_balance::slice_offset [clock_balance::slice_insertion [lindex $slices 0] fast]
+    set clock_balance::slow_slice_offset [clock_balance::slice_insertion [lindex $slices 0] slow]
+    clock_balance::match_slices clk_core $slices
+    foreach clock {clk_core cfg_clk} {
+        clock_balance::port_groups $clock [dict values $registers] 20.0
+        clock_balance::split_leaves $clock 55.0
+    }
+    # port delays count from the mean arrival of the tree as it now stands
+    read_sdc $::env(FLOW_SDC)
+    set_dont_use [get_lib_cells $dont_use_cells]
+    # The top's long nets read up to 7% slower at sign-off than in this extraction.
+    set slew_margin 20
+} else {
+    set arrivals {}
+    foreach pin [sta::all_registers -clock_pins] {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
-    # the branch from the leaf's input up to the root
-    set choice ""
-    set best_error [expr {abs($arrival - $mean) - 10}]
-    set buffer $driver
-    while {$buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
-        set feed [[$buffer findITerm A] getNet]
-        set estimate [expr {[get_property [get_pins [$buffer getName]/A] arrival_max_rise] + $leaf_delay}]
-        if {abs($estimate - $mean) < $best_error} {
-            set choice $feed
-            set chosen $estimate
-            set best_error [expr {abs($estimate - $mean)}]
+    # Port registers off the mean are grouped by the leaf that clocks them. Each group gets a
+    # buffer of its own at its centre, fed from the net up the leaf's branch whose arrival plus the
+    # leaf's own delay comes closest to the mean.
+    set groups {}
+    dict for {name inst} $registers {
+        set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+        if {abs($arrival - $mean) > 20} {
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
         }
-        set buffer ""
-        foreach iterm [$feed getITerms] {
+    }
+
+    set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+    set index 0
+    set moved 0
+    dict for {leaf_name insts} $groups {
+        set leaf [$block findNet $leaf_name]
+        set driver ""
+        foreach iterm [$leaf getITerms] {
             if {[$iterm isOutputSignal]} {
-                set buffer [$iterm getInst]
+                set driver [$iterm getInst]
             }
         }
-    }
-    if {$choice eq ""} {
-        puts "port registers on $leaf_name: [llength $insts] at [format %.1f $arrival] ps, no better feed"
-        continue
-    }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set arrivals [lmap inst $insts {get_property [get_pins [$inst getName]/CLK] arrival_max_rise}]
+        set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set leaf_delay [expr {$arrival - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
 
-    set x 0
-    set y 0
-    foreach inst $insts {
-        lassign [$inst getLocation] inst_x inst_y
-        incr x $inst_x
-        incr y $inst_y
+        # the branch from the leaf's input up to the root
+        set choice ""
+        set best_error [expr {abs($arrival - $mean) - 10}]
+        set buffer $driver
+        while {$buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
+            set feed [[$buffer findITerm A] getNet]
+            set estimate [expr {[get_property [get_pins [$buffer getName]/A] arrival_max_rise] + $leaf_delay}]
+            if {abs($estimate - $mean) < $best_error} {
+                set choice $feed
+                set chosen $estimate
+                set best_error [expr {abs($estimate - $mean)}]
+            }
+            set buffer ""
+            foreach iterm [$feed getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set buffer [$iterm getInst]
+                }
+            }
+        }
+        if {$choice eq ""} {
+            puts "port registers on $leaf_name: [llength $insts] at [format %.1f $arrival] ps, no better feed"
+            continue
+        }
+
+        set x 0
+        set y 0
+        foreach inst $insts {
+            lassign [$inst getLocation] inst_x inst_y
+            incr x $inst_x
+            incr y $inst_y
+        }
+        set buffer [odb::dbInst_create $block $leaf_master port_clock_buffer_$index]
+        $buffer setLocation [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block port_clock_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        [$buffer findITerm A] connect $choice
+        foreach inst $insts {
+            set pin [$inst findITerm CLK]
+            $pin disconnect
+            $pin connect $net
+        }
+        incr index
+        incr moved [llength $insts]
+        puts "port registers on $leaf_name: [llength $insts] at [format %.1f $arrival] ps, now from [$choice getName] at about [format %.1f $chosen] ps (mean [format %.1f $mean])"
     }
-    set buffer [odb::dbInst_create $block $leaf_master port_clock_buffer_$index]
-    $buffer setLocation [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block port_clock_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    [$buffer findITerm A] connect $choice
-    foreach inst $insts {
-        set pin [$inst findITerm CLK]
-        $pin disconnect
-        $pin connect $net
-    }
-    incr index
-    incr moved [llength $insts]
-    puts "port registers on $leaf_name: [llength $insts] at [format %.1f $arrival] ps, now from [$choice getName] at about [format %.1f $chosen] ps (mean [format %.1f $mean])"
+    puts "eco: [dict size $registers] port registers, $moved on $index new leaves"
+
+    set slew_margin 10
 }
-puts "eco: [dict size $registers] port registers, $moved on $index new leaves"
 
 # The margins cover the 4 to 6 ps by which hold inside a block reads worse in flat timing
 # than alone, and the difference between this extraction and sign-off's.
-repair_design -slew_margin 10
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin 5 -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin 8 -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement

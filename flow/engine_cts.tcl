@@ -34,8 +34,8 @@ estimate_parasitics -placement
 clock_balance::report_arrivals tree
 
 # The targets are the arrivals that all but the latest 0.5% of the top's registers reach,
-# at FF and SS. A slice's registers sit on average this far behind its clock pin (midway
-# between the view's shortest and longest clock paths).
+# at FF and SS. A slice's registers sit on average this far behind its clock pin, as its
+# views stage measured them on its extracted parasitics.
 set clock_balance::slice_offset [clock_balance::slice_insertion [lindex $slices 0] fast]
 set clock_balance::slow_slice_offset [clock_balance::slice_insertion [lindex $slices 0] slow]
 clock_balance::feed_slices $slices
@@ -51,6 +51,8 @@ foreach pass {1 2} {
         clock_balance::balance $clock $fast $slow 25.0
     }
 }
+# The branches are balanced to their latest sink, the slices to the top's registers' mean.
+clock_balance::match_slices clk_core $slices
 clock_balance::report_arrivals balanced
 
 global_connect
