@@ -284,18 +284,23 @@ RTL freeze
 The RTL is frozen at commit 03a8655, which gave the reset gates on
 ``pix_ready`` and ``res_valid`` their own synchronizers. Later changes to
 ``rtl/`` need a reason from a report, a review or a failing test, and are
-recorded with it.
+recorded with it:
+
+* The one-port check on the SRAMs (no read and write in one cycle) moved from
+  ``sram_256x128`` into ``slice_colsum``, where it holds from the slice's first
+  reset on. Reason: sign-off's gate-level runs of the top from random start 3
+  failed at time 0 on it (``top-route-1``), because the flops behind the enables
+  hold any value before a reset. The check is simulation-only; the synthesized
+  netlists of both levels were compared byte for byte before and after the
+  change and are identical.
 
 Known weaknesses
 ----------------
 
-At the top, the gate-level runs from random start 3 stop at time 0 on the
-assertion in ``sram_256x128`` that no macro is read and written in one cycle.
-The enables come from flops that no reset has cleared yet, so the assertion
-fires before either reset is applied. The RTL runs and the slice's own gate-level
-runs from all four starts pass. The assertion should be checked only once the
-slice is out of reset, which is an RTL change with this failing run as its
-reason. Until then the miss stays listed.
+At the top, the gate-level runs of ``top-route-1`` from random start 3 stopped
+at time 0 on the SRAMs' one-port assertion, which fired before any reset. The
+assertion now holds from the first reset on (see RTL freeze); the gate-level
+runs have to be repeated on the next routed top to close this.
 
 Run ``reset_sweep`` fails without any mutant at seeds 21 and 23, which are not
 in the run list. There ``rst_core_n`` falls exactly on a ``clk_core`` edge, and

@@ -75,6 +75,18 @@ for (bank = 0; bank < 2; bank = bank + 1) begin : bank_access
         .read_data(read_word[255:128])
     );
 
+`ifndef SYNTHESIS
+    // single port: a write in a read cycle would return the wrong word, checked from the
+    // first reset on, since the flops behind the enables hold any value before it
+    reg reset_seen = 1'b0;
+    always @(posedge clk) begin
+        if (reset)
+            reset_seen <= 1'b1;
+        if (reset_seen)
+            assert (!(read_enable && write_enable));
+    end
+`endif
+
     // read data stops at a register beside the macros
     wire read_clock;
 

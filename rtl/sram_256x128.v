@@ -19,9 +19,7 @@ fakeram_256x128 u_macro (
     .ce_in(read_enable | write_enable)
 );
 
-// single port: a write in a read cycle would return the wrong word
-always @(posedge clk) begin
-    assert (!(read_enable && write_enable));
-end
+// Single port: a write in a read cycle would return the wrong word. The user checks it from
+// its first reset on (slice_colsum), since the enables are unknown before any reset.
 
 endmodule
