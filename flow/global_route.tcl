@@ -17,16 +17,26 @@ set_dont_use [get_lib_cells $dont_use_cells]
 stage_report global_route_unrepaired
 
 # Repairs on global-route parasitics, each round followed by legalization and rerouting of
-# what moved. The second round catches nets that the first reroute lengthened.
+# what moved. The second round catches nets that the first reroute lengthened. At the top
+# it routes everything again rather than incrementally, since the incremental router's
+# second round stopped there with an edge usage of 65535 (GRT-0229).
+set full_second_round [llength [string trim $::env(BLOCKS)]]
 foreach round {1 2} {
-    global_route -start_incremental
+    set incremental [expr {$round == 1 || !$full_second_round}]
+    if {$incremental} {
+        global_route -start_incremental
+    }
     if {$round == 1} {
         repair_design
     }
     repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
     repair_timing -hold -hold_margin 15 -max_utilization $::env(MAX_UTILIZATION)
     detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/global_route.congestion_$round.rpt
+    if {$incremental} {
+        global_route -end_incremental -congestion_report_file $reports/global_route.congestion_$round.rpt
+    } else {
+        global_route -congestion_report_file $reports/global_route.congestion_$round.rpt
+    }
     estimate_parasitics -global_routing
     stage_report global_route_round_$round
 }
