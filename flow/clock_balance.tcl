@@ -525,6 +525,8 @@ namespace eval clock_balance {
         lassign [measure_step] step slow_step
         set groups {}
         foreach inst $registers {
+            # a clock gate is no port register: moving it would move every register below it
+            if {![is_register $inst]} continue
             set pin [$inst findITerm CLK]
             if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
             if {[lsearch -exact [tree_nets_cached $clock] [[$pin getNet] getName]] < 0} continue
