@@ -323,5 +323,10 @@ hold 6.6 ps at the least. The four-state check and the scan shift check
 passed on the routed top: 35 chains and 47,332 flops, each chain flushed, the
 two top ``clk_core`` chains at 2,207 flops (review case R11, still over the
 intended 1,500). Flat timing of the two
-routed levels ran and fails in mode ``func`` on the balance between the slices'
-and the top's clock trees (``runs/top-route.rst``).
+routed levels ran and failed in mode ``func`` on the balance between the slices'
+and the top's clock trees (``runs/top-route.rst``). On ``top-route-2``, built
+against slice views that now carry the slice's wires, the balance passes (19.6
+ps at SS, 8.7 ps at FF) and flat timing fails on hold (-58.9 ps at FF) and on
+setup (-3.4 ps at SS); sign-off's gate-level runs pass there from all four
+start states. The scan shift and four-state checks were not run again on
+``top-route-2`` or ``top-route-3``.

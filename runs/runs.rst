@@ -213,7 +213,37 @@ unless the row says otherwise.
      - not routed
      - not routed
      - 212,334 (702.162 x 302.40 die)
+   * - ``top-route-2``
+     - 9837e34, 6eb2131
+     - stereo_engine
+     - detailed route, ECO, fill, GDS, sign-off
+     - +3.5
+     - 0
+     - -58.9
+     - 0
+     - 0 (router), kit deck clean
+     - 225,887
+   * - ``top-route-3``
+     - 2847edd
+     - stereo_engine
+     - ECO again on the routed database of ``top-route-2``, fill, GDS, sign-off without DRC
+     - +3.1 (flow)
+     - 0
+     - -27.0 (flow)
+     - 0
+     - 0 (router)
+     - 225,887
+   * - ``revb-cts-2``
+     - 9837e34
+     - stereo_engine revision B
+     - clock tree, stopped in repair (RSZ-0025)
+     -
+     -
+     -
+     - not routed
+     - not routed
+     - 212,334 (702.162 x 302.40 die)
 
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
-``slice-route-3.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-5, grt-1, grt-2, revb-cts-1), ``top-route.rst``,
+``slice-route-3.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-5, grt-1, grt-2, revb-cts-1, revb-cts-2), ``top-route.rst`` (route-1 to route-3),
 ``lanes-1.rst``.

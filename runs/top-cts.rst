@@ -182,3 +182,14 @@ Revision B, built alongside on the same scripts, stopped in the clock-tree
 stage's repair with ``RSZ-0025`` (the 75% utilization limit) after its hold
 buffers. Its spine is 6% shorter than the base's, and the 10,000 hold buffers
 of this tree do not fit there. Fewer hold buffers (top-cts-5) come first.
+
+revb-cts-2
+----------
+
+Revision B on commit 9837e34, with the slice's new views, from its floorplan.
+Detailed placement already ended at 78.6% utilization, over the flow's 75%
+limit, so the clock-tree stage's repair stopped with ``RSZ-0025`` before any
+hold buffer (the base reads 74.0% at the same point). The 6% shorter spine does
+not hold the top's present cell area. Next: take cell area out of the top
+(hold buffers on the winner records and the broadcast, the merge registers)
+before revision B's tree.

@@ -135,3 +135,73 @@ has 5.0 ns to spare and hold 7.0 ps at SS.
 Next: balance the slices' tree against the top's once more on the extracted
 database, as an ECO step that removes or adds delay cells ahead of the slice
 buffers, and bound the leaves' slew in the clock-tree stage.
+
+Correction (found in ``top-route-2``): the cause named above was wrong. The
+slice's views stage extracted the routed slice but never read the SPEF back, so
+its Liberty views timed a slice without wires (44,747 unannotated drivers). The
+top of this run was balanced against clock paths about 50 ps (FF) to 100 ps (SS)
+short, and its sign-off slack at the slice boundary was read from those views.
+
+top-route-2: slice views with wires, tree balanced to the slices' insertion
+===========================================================================
+
+Commits 9837e34 and 6eb2131, with the slice of ``slice-route-3`` and its views
+written again (now from its extracted parasitics, one corner a session). The
+views put the slice's registers 155.0 ps (early, FF) and 285.3 ps (late, SS)
+on average behind its clock pin; the old views' midpoints were about 116 and
+192 ps. The floorplan came out byte-identical, and the top was rebuilt from
+global placement, since every timed stage now counts the views among its inputs.
+
+Clock-tree stage: 431 delay cells on the register branches in two passes, the
+slices within 9.8 ps of the registers' mean at FF and SS on placement
+estimates, and no delay cell needed to match them. Hold repair inserted 6,076
+buffers (about 10,000 before), and the stage ended at setup -2.1 ps and hold
+-12.6 ps. Global route's second incremental repair round stopped with
+GRT-0229 (edge usage 65535); with the second round routed afresh (6eb2131) it
+ended without overflow at setup -14.3 ps and hold -21.0 ps, 38,793 cells.
+Detailed routing took 46.7 minutes (12.2 GB at peak) and ended with no
+violation.
+
+On extraction the ECO stage read the slices 20 to 38 ps (FF) and 25 to 65 ps
+(SS) after the top's registers' mean, and put 3 delay cells ahead of the
+registers' root and 7 at the slices (14.2 ps apart at most, estimated). It
+regrouped 56 port-register groups and split 6 leaves. It then inserted 1,187
+hold buffers and routed the top again without violation. The flow's final
+figures: setup +3.5 ps, hold -58.9 ps, 40,278 cells, SLVT 1.8%, ``clk_core``
+517.9/664.4/825.2 ps at SS (min/mean/max) and 327.5/411.0/519.1 ps at FF.
+
+The hold miss and the late maximum come from a fault in the regrouping: clock
+gates whose enables come from the ports counted as port registers, so the gates
+of ``u_framing`` and ``u_register_core`` moved 100 to 160 ps late with every
+register below them. Fixed in 2847edd (``top-route-3``).
+
+Sign-off (``signoff run signoff/stereo_engine.toml -j 8 --record``) of this
+database: gate-level simulation now passes from all four starts. Slack fails
+on hold (-58.9 ps at FF, -34.9 at SS, 84 endpoints at FF), setup is met
+(+3.5 ps at SS). Clocks fail on port skew (143.7 ps at SS, 59 of 68 port
+registers, from the gates above) and on one clock pin's slew (98.0 ps at TT,
+``u_framing.column_index[6]``). Electrical fails on slew: 3 pins at SS (worst
+344.3 ps) and 24 at FF (worst 360.3 ps) against 320 ps.
+
+Static IR drop reads 4.02% on VDD (at a clock buffer of the merge spine) and
+3.61% on VSS, against 2%, at 338.0 mW. The kit's DRC deck, LVS and routing pass.
+The run's verdict::
+
+    SIGNOFF FAIL stereo_engine (not signed off): 23 passed; failed: gatesim, slack; open: ir, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its gatesim failure is the pending row of the start-3 miss, under which nothing
+failed any more; the row is gone (2847edd). Levels stays open while the slice
+misses hold by 0.1 ps.
+
+Flat timing of this database, with the sign-off SPEFs::
+
+    ok   clk_core func slow: insertion at the slices 644.8 ps mean (42808 registers, 611.0 to 729.9), at the top 664.4 ps mean (4422 registers, 517.9 to 825.2), 19.6 ps apart (at most 47.2)
+    FAIL setup func slow: WNS -3.4 ps, TNS -3.4 ps
+    FAIL hold func slow: WNS -34.9 ps
+    ok   clk_core func fast: insertion at the slices 402.3 ps mean (42808 registers, 373.6 to 460.5), at the top 411.0 ps mean (4422 registers, 327.5 to 519.1), 8.7 ps apart (at most 47.2)
+    ok   setup func fast: WNS 98.9 ps, TNS 0.0 ps
+    FAIL hold func fast: WNS -58.9 ps
+
+The slices and the top's registers now lie within 19.6 ps of each other at SS
+and 8.7 ps at FF (94.5 and 51.7 ps in ``top-route-1``), and the flat setup miss
+fell from 85.3 to 3.4 ps. The hold misses are the gate fault's.
