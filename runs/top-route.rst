@@ -205,3 +205,56 @@ Flat timing of this database, with the sign-off SPEFs::
 The slices and the top's registers now lie within 19.6 ps of each other at SS
 and 8.7 ps at FF (94.5 and 51.7 ps in ``top-route-1``), and the flat setup miss
 fell from 85.3 to 3.4 ps. The hold misses are the gate fault's.
+
+top-route-3: the ECO stage again, clock gates left in place
+===========================================================
+
+Commit 2847edd, on the detailed-route database of ``top-route-2`` (its ECO
+stage's inputs changed only in ``flow/clock_balance.tcl``), built in a folder of
+its own with the same make targets while ``top-route-2``'s sign-off ran. The
+stage matched the slices as before (3 delay cells at the registers' root, 7 at
+the slices), moved 50 port-register groups (registers only) onto new leaves,
+split 6 leaves, inserted 813 hold buffers and stopped hold repair with
+``RSZ-0064``, and routed the top again without violation. The flow's final
+figures: setup +3.1 ps, hold -27.0 ps, 39,863 cells, SLVT 1.8%, ``clk_core``
+517.3/655.1/705.0 ps at SS and 326.5/405.8/444.4 ps at FF.
+
+Sign-off ran on it without the kit's DRC deck and without the checks that read
+the RTL alone (bench, coverage, mutants, rtl), which ``top-route-2``'s run had
+passed on the same RTL (``signoff run signoff/stereo_engine.toml --only
+lock,size,design,structure,equiv,gatesim,crossings,lvs,grid,placement,macros,electrical,parasitics,slack,corners,power,routing,ir,clocks,sdc,constrained,exceptions,levels``),
+so it is no sign-off. Slack, in ps, from its timing reports:
+
+======= ======= ========= =======
+mode    corner  setup     hold
+======= ======= ========= =======
+func    SS      +2.9      -27.0
+func    TT      +85.3     -25.7
+func    FF      +121.3    -26.9
+shift   SS      +5,003    -27.0
+shift   FF      +5,342    -26.9
+======= ======= ========= =======
+
+Port-register skew passes at SS, TT and FF, so its pending row goes. One clock
+pin stays over the slew limit (``u_framing.column_index[6]``, 77.8 ps at TT, a
+register at the end of a split leaf), the slew limit fails on 1 pin at SS
+(320.6 ps) and 22 at FF (352.9 ps), and hold misses on 44 endpoints at FF.
+LVS, routing, gate-level simulation from all four starts, power, sdc,
+constrained, equivalence and crossings pass.
+
+Flat timing with this run's SPEFs::
+
+    ok   clk_core func slow: insertion at the slices 646.9 ps mean (42808 registers, 611.6 to 730.5), at the top 655.1 ps mean (4422 registers, 517.3 to 705.0), 8.2 ps apart (at most 47.2)
+    ok   setup func slow: WNS 3.9 ps, TNS 0.0 ps
+    FAIL hold func slow: WNS -27.0 ps
+    ok   clk_core func fast: insertion at the slices 404.2 ps mean (42808 registers, 374.1 to 464.1), at the top 405.8 ps mean (4422 registers, 326.5 to 444.4), 1.6 ps apart (at most 47.2)
+    ok   setup func fast: WNS 118.1 ps, TNS 0.0 ps
+    FAIL hold func fast: WNS -26.9 ps
+
+Mode ``shift`` gives the same hold figures, with setup at +5,342 ps (FF) and
+the same balance. The scan shift and four-state checks were not run on this
+database.
+
+Next: a second hold round on the re-extracted database (the ECO stage repairs
+hold once, before its own clock edits are extracted), the split leaf's feed
+length, and the slew misses at FF.
