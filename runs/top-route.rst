@@ -240,7 +240,13 @@ pin stays over the slew limit (``u_framing.column_index[6]``, 77.8 ps at TT, a
 register at the end of a split leaf), the slew limit fails on 1 pin at SS
 (320.6 ps) and 22 at FF (352.9 ps), and hold misses on 44 endpoints at FF.
 LVS, routing, gate-level simulation from all four starts, power, sdc,
-constrained, equivalence and crossings pass.
+constrained, equivalence and crossings pass. Static IR drop reads 3.96% on VDD
+(at a clock buffer of the merge spine) and 3.61% on VSS. The run's summary::
+
+    SIGNOFF FAIL stereo_engine (not signed off): 17 passed; failed: slack, clocks; open: ir, electrical, levels; not applicable: lock; not run: bench, coverage, mutants, rtl, frozen, antenna, drc, rebuilt, goals, faults, record
+
+Its clocks failure counts the port-skew pending row, under which nothing
+failed; the row is gone with this record.
 
 Flat timing with this run's SPEFs::
 
