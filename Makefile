@@ -80,7 +80,7 @@ define hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn scan global_place detail_place cts global_route detail_route eco final views picture check_floorplan check_scan_shift check_xstate flow_ci ci ci_bench ci_early_slice ci_early_engine signoff check_floorplan_final check_scan_shift_final clean_level FORCE
+.PHONY: synth floorplan pdn scan global_place detail_place cts global_route detail_route eco eco_hold final views picture check_floorplan check_scan_shift check_xstate flow_ci ci ci_bench ci_early_slice ci_early_engine signoff check_floorplan_final check_scan_shift_final clean_level FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -92,6 +92,7 @@ cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
 eco: $(BUILD)/eco.odb
+eco_hold: $(BUILD)/eco_hold.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 views: $(BUILD)/views/$(LEVEL).lef
 
@@ -167,12 +168,20 @@ $(BUILD)/hash/eco: $(BUILD)/detail_route.odb $(ECO_SCRIPTS) $(COMMON) $(BLOCK_IN
 $(BUILD)/eco.odb: $(BUILD)/hash/eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log > /dev/null
 
+# a second round on the extraction of the first round's routed result, since the first
+# round's clock edits leave the nets that they touch without parasitics
+$(BUILD)/hash/eco_hold: $(BUILD)/eco.odb flow/eco_hold.tcl flow/clock_balance.tcl $(COMMON) $(BLOCK_LIBS) FORCE
+	$(call hash,$(MAX_UTILIZATION) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(BUILD)/eco_hold.odb: $(BUILD)/hash/eco_hold
+	$(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/eco_hold.log > /dev/null
+
 # fill, then the final database, DEF and netlist
-$(BUILD)/hash/final: $(BUILD)/eco.odb flow/finish.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_report.tcl $(COMMON) $(BLOCK_LIBS) FORCE
+$(BUILD)/hash/final: $(BUILD)/eco_hold.odb flow/finish.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_report.tcl $(COMMON) $(BLOCK_LIBS) FORCE
 	$(call hash,)
 
 $(BUILD)/final.odb: $(BUILD)/hash/final
-	SPEF_STAGE=eco $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(BUILD)/logs/eco_extract.log > /dev/null
+	SPEF_STAGE=eco_hold $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(BUILD)/logs/eco_hold_extract.log > /dev/null
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/final.log > /dev/null
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
@@ -243,7 +252,7 @@ ci:
 # Full sign-off from the committed files: each level to GDS, the sign-off command on each
 # (reports in build/signoff/NAME, where the top's levels check finds the slice's), then the
 # project's own scripts. Every step runs, and the target fails at the end if any failed.
-OWN_CHECKS := check_floorplan_final check_scan_shift_final check_xstate check_metrics_final flat_timing
+OWN_CHECKS := check_floorplan_final check_scan_shift_final check_xstate check_metrics_final flat_timing ir_spread
 
 signoff:
 	$(MAKE) LEVEL=stereo_slice final views
@@ -296,7 +305,7 @@ OWN_LOGS ?= build/signoff_own
 STA ?= sta -no_init -exit
 export METRICS_STAGE STARTING_UTILIZATION_RANGE TOP_OUT SLICE_OUT
 
-.PHONY: check_metrics check_metrics_final flat_timing
+.PHONY: check_metrics check_metrics_final flat_timing ir_spread
 
 # Each session prints its ok, FAIL, skip and figure lines, and fails unless its log ends in a
 # pass line, so that a crash fails too.
@@ -318,5 +327,16 @@ flat_timing:
 	@mkdir -p $(OWN_LOGS)
 	@failed=0; \
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(call own_session,MODE=$(mode) CORNER=$(corner) $(STA) flow/flat_timing.tcl,$(OWN_LOGS)/flat_timing.$(notdir $(TOP_OUT)).$(mode).$(corner).log))) \
+	exit $$failed
+
+# Static drop at the top with each slice's current spread along its supply straps, from the
+# sign-off's power figures. It stands in for the sign-off's drop check, which puts a slice's
+# whole current on the centre and the ends of each of its supply pin shapes.
+IR_LIMIT_PCT := $(shell sed -n 's/^ir_drop_pct = //p' signoff/stereo_engine.limits.toml)
+ir_spread:
+	@mkdir -p $(OWN_LOGS)/ir_spread
+	@failed=0; \
+	$(call own_session,IR_PHASE=prepare ODB=$(TOP_OUT)/layout/final.odb REPORT_DIR=$(OWN_LOGS)/ir_spread $(OPENROAD) flow/check_ir_spread.tcl,$(OWN_LOGS)/ir_spread.prepare.log) \
+	$(call own_session,IR_PHASE=analyze REPORT_DIR=$(OWN_LOGS)/ir_spread POWER_TSV=$(TOP_OUT)/power/instances.tsv SLICE_MW=$$(jq .figures.power_mw $(SLICE_OUT)/report.json) IR_LIMIT_PCT=$(IR_LIMIT_PCT) $(OPENROAD) flow/check_ir_spread.tcl,$(OWN_LOGS)/ir_spread.$(notdir $(TOP_OUT)).log) \
 	exit $$failed
 # end of own sign-off scripts

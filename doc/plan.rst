@@ -576,6 +576,16 @@ them closest to the mean at SS and FF; and a leaf whose registers see more than
 55 ps of clock slew at SS is split in two along its longer side. Every decision
 is taken on the extracted timing before any edit.
 
+The nets that these edits touch, and those of the buffers that the repairs add,
+lose their extracted parasitics, so the first round repairs hold and slew on
+them with no wires. At both levels a second ECO round (``flow/eco_hold.tcl``)
+extracts the first round's routed result and repairs again: leaves still over
+55 ps of slew are split (at the top), then electrical, setup and hold repair,
+with the same margins. Endpoints that hold repair leaves short of its 8 ps margin
+get delay cells (``BUFx2``) ahead of the pin nearest the endpoint that has
+25 ps of setup slack. On a port register that is the port's input to the
+synchronous reset gate, since the gate's reset input has little setup slack.
+
 Until run ``top-route-2``, the slice's timing views were written without its
 parasitics: the extraction never reached the timer, and the views' clock paths
 were those of a slice without wires (FF 116 ps midway, against 166 ps of mean

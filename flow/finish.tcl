@@ -1,4 +1,4 @@
-set checkpoint eco
+set checkpoint eco_hold
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
 set reports $out/reports
@@ -8,12 +8,12 @@ set reports $out/reports
 # come from a session of their own, because extraction drops the router's patches from the
 # database. Timing is the sign-off's functional mode, where scan_en is held.
 foreach corner {slow fast} {
-    read_spef -corner $corner $out/eco.spef
+    read_spef -corner $corner $out/$checkpoint.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 set swapped 0
-for {set round 0} {$round < 40} {incr round} {
+for {set round 0} {$round < 400} {incr round} {
     set ends [find_timing_paths -path_delay max -group_path_count 1 -slack_max 3]
     if {![llength $ends]} break
 
