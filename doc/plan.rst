@@ -570,7 +570,7 @@ therefore built in three steps (``flow/engine_cts.tcl``):
 The placement estimates of the tree's wires differ from extraction by up to
 100 ps at SS, so the ECO stage balances again on the extracted parasitics
 (``flow/eco.tcl``): the slices against the registers' mean as above; port
-registers more than 20 ps off their clock's mean at SS get a leaf buffer of
+registers more than 20 ps off their clock's mean at SS or at FF get a leaf buffer of
 their own, fed from the net up their branch, with the delay cells, that brings
 them closest to the mean at SS and FF; and a leaf whose registers see more than
 55 ps of clock slew at SS is split in two along its longer side. Every decision

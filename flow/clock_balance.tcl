@@ -515,8 +515,10 @@ namespace eval clock_balance {
         return ""
     }
 
-    # Port registers more than the tolerance off their clock's mean arrival at SS, grouped by
-    # the leaf that clocks them, get a buffer of their own at their centre. It is fed from the
+    # Port registers more than the tolerance off their clock's mean arrival at SS or at FF,
+    # grouped by the leaf that clocks them, get a buffer of their own at their centre. FF counts
+    # too: input registers on long clock wires came 27 to 40 ps late at FF while they were at
+    # the mean at SS, and missed hold. It is fed from the
     # net up the leaf's branch, with delay cells ahead of it, for which the group comes closest
     # to the mean at SS and at FF. Decisions are taken on the extracted parasitics first.
     proc port_groups {clock registers tolerance} {
@@ -531,7 +533,7 @@ namespace eval clock_balance {
             if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
             if {[lsearch -exact [tree_nets_cached $clock] [[$pin getNet] getName]] < 0} continue
             lassign [arrivals $pin] fast slow
-            if {abs($slow - $mean_slow) > $tolerance} {
+            if {max(abs($slow - $mean_slow), abs($fast - $mean_fast)) > $tolerance} {
                 dict lappend groups [[$pin getNet] getName] $inst
             }
         }

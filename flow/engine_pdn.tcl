@@ -24,8 +24,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# the M6 straps that cross a slice drop onto its M5 supply pins
-define_pdn_grid -name slices -macro -cells stereo_slice -voltage_domains CORE -halo {1 1 1 1}
+# The M6 straps that cross a slice drop onto its M5 supply pins. The core's straps stop at
+# this halo: 1 um of it below a slice left the top rail of the last row under the slice
+# without a via to M5 from one channel to the next, 37 um of bare rail at 15 mV of drop.
+define_pdn_grid -name slices -macro -cells stereo_slice -voltage_domains CORE -halo {1 0.3 1 0.3}
 add_pdn_connect -grid slices -layers {M5 M6}
 
 pdngen
