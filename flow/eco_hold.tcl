@@ -11,6 +11,11 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 source $::env(FLOW_DIR)/extract.tcl
 extract_routed routed
 write_spef $out/eco_round1.spef
+# A net that an edit or a repair changes loses its extracted parasitics. With placement as
+# the estimator's source it gets estimated wires instead of none (EST-0027, under which a
+# repair put one BUFx24 on 112 loads); the SPEF stands for every other net. A full
+# estimate_parasitics here would stop the repairs with EST-0104 after the clock edits.
+est::set_parasitics_src placement
 foreach corner {slow fast} {
     read_spef -corner $corner $out/eco_round1.spef
 }

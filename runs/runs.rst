@@ -243,7 +243,17 @@ unless the row says otherwise.
      - not routed
      - not routed
      - 212,334 (702.162 x 302.40 die)
+   * - ``slice-route-4``
+     - 9eadecd
+     - stereo_slice
+     - second ECO round, GDS, full sign-off (PASS)
+     - +3.1
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 20,232 (75.384 x 268.38 die)
 
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
-``slice-route-3.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-5, grt-1, grt-2, revb-cts-1, revb-cts-2), ``top-route.rst`` (route-1 to route-3),
+``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-5, grt-1, grt-2, revb-cts-1, revb-cts-2), ``top-route.rst`` (route-1 to route-3),
 ``lanes-1.rst``.
