@@ -278,6 +278,38 @@ Each check was seen to fail on a faulty copy of these netlists:
      - the reset term of the register port's acknowledge cut in the top
      - ``reg_ack`` unknown from 55 ns, 389 unknown samples
 
+Own drop check at the top
+-------------------------
+
+Sign-off's drop check loads a hardened block as one node, joined at 1 mOhm to
+the centre and to both ends of each of its supply pin shapes. A slice's supply
+pins are its full-height M5 straps, so its whole current (40.8 mW) enters the
+top's grid at about 40 points a rail, each through one via pair. This reads
+3.61% of VSS drop at the slices' nodes, against the top's 2% share. The
+slice's own drop, 0.64% to 0.69%, is signed off separately at the slice.
+
+``make ir_spread`` (``flow/check_ir_spread.tcl``) stands in for that part of
+the check. In a session of its own it takes each slice's supply pins off the
+nets and puts a load cell on every 5.4 um of each strap, whose pin is that
+piece of the strap and whose current is an equal share of the slice's power
+from its own sign-off run. A second session reads that database, takes every
+other cell's power from the top's sign-off run, gives the layers the
+platform's sheet resistance (M8 and M9 that of M7), feeds each rail over its
+M9 pins and solves both rails with OpenROAD's ``analyze_power_grid``. It fails
+when either rail drops more than the top's limit (``ir_drop_pct``, 2%), or
+when a slice has fewer than 100 strap pieces, fewer than 1,000 cells
+have a power figure, or a voltage file is empty.
+
+On ``top-route-4`` it reads::
+
+    FAIL ir_spread VDD: 3.76% (26.3 mV, at most 2.0%) at clkbuf_4_4__f_u_merge.spine\[5\].record_clk (469.7460, 28.8900)
+    ok   ir_spread VSS: 0.99% (6.9 mV, at most 2.0%) at FILLER_270_3314 (179.0100, 73.4400)
+
+The VDD failure is a fault of that layout's grid, seen by sign-off at the same
+cells (4.11%): the top rail of the last row under ``u_slice5`` had no via to
+M5 between two channels (``runs/top-route.rst``). It is also the check's
+failure on a faulty input.
+
 RTL freeze
 ----------
 
@@ -328,5 +360,9 @@ and the top's clock trees (``runs/top-route.rst``). On ``top-route-2``, built
 against slice views that now carry the slice's wires, the balance passes (19.6
 ps at SS, 8.7 ps at FF) and flat timing fails on hold (-58.9 ps at FF) and on
 setup (-3.4 ps at SS); sign-off's gate-level runs pass there from all four
-start states. The scan shift and four-state checks were not run again on
-``top-route-2`` or ``top-route-3``.
+start states. On ``top-route-4`` flat timing puts the slices within 0.5 ps
+(SS) and 4.0 ps (FF) of the top's registers, meets setup (+3.0 ps) and misses
+hold by 4.5 ps at FF, and the four-state check passes on its routed
+netlists. The scan shift check was not run on ``top-route-2``, ``top-route-3``
+or ``top-route-4``: at the top it needs about 28 GB, and it was not run
+beside the other jobs of that session.

@@ -254,6 +254,27 @@ unless the row says otherwise.
      - 0
      - 20,232 (75.384 x 268.38 die)
 
+   * - ``top-route-4``
+     - 9eadecd
+     - stereo_engine
+     - second ECO round on the ECO database of ``top-route-3``, fill, GDS, full sign-off
+     - +3.0
+     - 0
+     - -7.7
+     - 0
+     - 0
+     - 225,887
+   * - ``top-grt-3``
+     - 20ac0a8
+     - stereo_engine
+     - floorplan to global route with the grid and port-register changes; detailed route stopped
+     - -62.2 (flow)
+     - -1,023.7 (flow)
+     - -15.1 (flow)
+     - 0
+     - not routed
+     - 225,887
+
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
-``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-5, grt-1, grt-2, revb-cts-1, revb-cts-2), ``top-route.rst`` (route-1 to route-3),
+``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-5, grt-1, grt-2, revb-cts-1, revb-cts-2), ``top-route.rst`` (route-1 to route-4, grt-3),
 ``lanes-1.rst``.

@@ -18,15 +18,15 @@ stereo_engine,wire_length_um,347533
 stereo_slice,bench_cycles,15466
 stereo_slice,bench_latency_cycles,32
 stereo_slice,bench_mpx_per_s,530.2
-stereo_slice,cell_area_um2,6232.22
+stereo_slice,cell_area_um2,6234.28
 stereo_slice,core_area_um2,20150.1
 stereo_slice,die_area_um2,20231.6
 stereo_slice,excepted_endpoints,0
 stereo_slice,exceptions,2
-stereo_slice,hold_slack_ns,-9.7e-05
+stereo_slice,hold_slack_ns,0.006501
 stereo_slice,period_ns,0.943
-stereo_slice,power_mw,40.8387
-stereo_slice,setup_slack_ns,0.003499
+stereo_slice,power_mw,40.8429
+stereo_slice,setup_slack_ns,0.003133
 stereo_slice,synth_cells,38946
 stereo_slice,timed_endpoints,22848
-stereo_slice,wire_length_um,227840
+stereo_slice,wire_length_um,227858

@@ -264,3 +264,100 @@ database.
 Next: a second hold round on the re-extracted database (the ECO stage repairs
 hold once, before its own clock edits are extracted), the split leaf's feed
 length, and the slew misses at FF.
+
+top-route-4: a second ECO round
+-------------------------------
+
+Hold repair in the ECO stage runs after the stage's own clock edits (port
+register leaves, split leaves) and its electrical repair. The nets that those
+edits touch lose their extracted parasitics, and OpenROAD then times them with
+no wires (``EST-0027``). The misses of ``top-route-3`` were all of that kind:
+the capture clocks of the 44 endpoints ran through the new port leaves and
+their delay cells, and the slew misses sat on nets that the repair had made.
+
+``flow/eco_hold.tcl`` is a second round on the routed result of the first:
+it extracts again, splits leaves still over 55 ps of clock slew, repairs slew,
+setup and hold, and puts delay cells ahead of the endpoints that hold repair
+leaves short. It ran on the ECO database of ``top-route-3`` (commit 9eadecd,
+with the slice views of ``slice-route-3``; the final stage and sign-off took
+the views of ``slice-route-4``)::
+
+    stage eco_hold_before: setup_wns_ps -34.2, hold_wns_ps -27.0
+    [INFO RSZ-0046] Found 77 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -26.997 | -479.708 | u_result.line_kept[27]$_SDFF_PN0_/SI
+    final |       0 |      84 |            0 |    +0.0% |  -8.448 | -114.558 | u_framing.row_start_pin$_SDFF_PN0_/D
+    eco_hold: 1 delay cells added; 35 endpoints left: {u_framing.left_new_pin[7]$_SDFF_PN0_/D} ...
+    eco_hold: 915 cells new, resized or moved
+    [INFO DRT-0199]   Number of violations = 0.
+
+The 35 endpoints left are port input registers. Their paths already carry
+hold buffers, and delay cells go in only at pins with 25 ps of setup slack:
+``pix_row_start`` to ``u_framing.row_start_pin`` had 52.1 ps of setup slack at
+SS and -17.7 ps of hold at FF. The register's clock comes at the mean at SS
+but about 40 ps after it at FF, behind a long clock wire, and the 5% derates
+count on the whole insertion of both the reference pin and the register. A
+``BUFx2`` costs 21 ps at SS for 9.5 ps at FF, so delay cells alone cannot meet
+both.
+
+The final stage stopped at its limit of 40 flavour swaps with setup at
+-16.3 ps, on paths slowed by the round's own repair. With the limit at 400 it
+made 68 swaps and left setup at +3.0 ps.
+
+Full sign-off (``signoff run signoff/stereo_engine.toml``, commit 9eadecd)::
+
+    SIGNOFF FAIL stereo_engine (not signed off): 24 passed; failed: levels, record; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+``levels`` failed only on its pending row, which is no longer needed since
+the slice signs off (``slice-route-4``), and ``record`` on the changed hold
+figure. Both were set right, and the run is repeated with ``--record``.
+
+============================== ================= =================
+item (sign-off)                 top-route-3       top-route-4
+============================== ================= =================
+setup, SS                       +2.9 ps           +3.0 ps
+hold, FF                        -26.9 ps (44)     -7.7 ps (31)
+port-register skew, SS / FF     passes            28.0 / 28.3 ps
+clock-pin slew, TT              77.8 ps           75.9 ps
+pins over the slew limit, SS    1                 62
+pins over the slew limit, FF    22                90
+IR drop VDD / VSS               3.96% / 3.61%     4.11% / 3.61%
+DRC deck, LVS, routing          not run, pass     pass
+gate-level simulation           passes            passes (20 of 20)
+power                           338.0 mW          337.9 mW
+============================== ================= =================
+
+The slew misses all lie on one net: the round's electrical repair put
+``load_slew20720`` (``BUFx24``) on 112 loads along the merge spine while that
+net, being new, had no parasitics. The same fault, one round later. A probe on
+this database with placement as the estimator's source and the SPEF read over
+it gave the new net estimated wires, and ``repair_design`` took the worst pin
+from 426 ps to 85 ps. A full ``estimate_parasitics`` in its place stopped the
+repairs with ``EST-0104`` once the clock edits had run. Both ECO rounds now set
+that source (commit 49dc296); no full run has used it yet.
+
+The VDD drop sits in the last row of cells under ``u_slice5``. That row's top
+rail (y = 28.89 um) has no via to M5 between two channels, because the core's
+M5 straps stop at the slices' grid halo of 1 um, 1.1 um below the slice; the
+rail runs 37 um on M1 and M2 alone. The halo is 0.3 um since commit 20ac0a8,
+and a power grid built with it reaches that rail with a via stack at every
+strap. The top has not been rebuilt with it.
+
+Flat timing (``make flat_timing``) with this run's SPEFs::
+
+    ok   clk_core func slow: insertion at the slices 652.6 ps mean (42808 registers, 612.4 to 733.1), at the top 652.1 ps mean (4422 registers, 517.4 to 698.7), 0.5 ps apart (at most 47.2)
+    ok   setup func slow: WNS 3.0 ps, TNS 0.0 ps
+    ok   hold func slow: WNS 5.4 ps
+    ok   clk_core func fast: insertion at the slices 408.8 ps mean (42808 registers, 374.6 to 473.6), at the top 404.8 ps mean (4422 registers, 326.4 to 433.1), 4.0 ps apart (at most 47.2)
+    FAIL hold func fast: WNS -4.5 ps
+
+The flat hold miss runs from ``u_slice4/u_best.win_score[35]`` to
+``u_merge.spine[4].score_q[35]``. In sign-off, which times the slice by its
+Liberty view, the same path is the worst hold path at TT, with +10.9 ps. Mode ``shift`` gives the
+same figures. The four-state check passed on the routed netlists of this run.
+The scan shift check was not run on it.
+
+A full run from the floorplan with commit 20ac0a8's grid and port-register
+changes (``top-grt-3``) reached global route with no overflow and setup at
+-62.2 ps at SS, against -14.3 ps in ``top-route-2``. The worst paths cross the
+merge tree on long wires (131 ps on one ``OR2x2`` input). Detailed routing had
+started and was stopped, since timing was far from met.
