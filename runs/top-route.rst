@@ -309,7 +309,13 @@ Full sign-off (``signoff run signoff/stereo_engine.toml``, commit 9eadecd)::
 
 ``levels`` failed only on its pending row, which is no longer needed since
 the slice signs off (``slice-route-4``), and ``record`` on the changed hold
-figure. Both were set right, and the run is repeated with ``--record``.
+figure. With the row removed and the pending rows brought up to date (commit
+49dc296), ``signoff run signoff/stereo_engine.toml --record`` gave::
+
+    SIGNOFF OPEN stereo_engine (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every failure is on a pending row, and ``levels`` passes now that the slice's
+own run says PASS on the same GDS.
 
 ============================== ================= =================
 item (sign-off)                 top-route-3       top-route-4
