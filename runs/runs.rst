@@ -264,6 +264,16 @@ unless the row says otherwise.
      - 0
      - 0
      - 225,887
+   * - ``top-route-5``
+     - 49dc296
+     - stereo_engine
+     - second ECO round again with estimated wires on changed nets, GDS, sign-off timing group only
+     - +3.2
+     - 0
+     - -6.6
+     - 0
+     - 0 (router)
+     - 225,887
    * - ``top-grt-3``
      - 20ac0a8
      - stereo_engine
@@ -276,5 +286,5 @@ unless the row says otherwise.
      - 225,887
 
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
-``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-5, grt-1, grt-2, revb-cts-1, revb-cts-2), ``top-route.rst`` (route-1 to route-4, grt-3),
+``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-5, grt-1, grt-2, revb-cts-1, revb-cts-2), ``top-route.rst`` (route-1 to route-5, grt-3),
 ``lanes-1.rst``.

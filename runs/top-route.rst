@@ -367,3 +367,35 @@ changes (``top-grt-3``) reached global route with no overflow and setup at
 -62.2 ps at SS, against -14.3 ps in ``top-route-2``. The worst paths cross the
 merge tree on long wires (131 ps on one ``OR2x2`` input). Detailed routing had
 started and was stopped, since timing was far from met.
+
+top-route-5: the second round with placement as the estimator's source
+----------------------------------------------------------------------
+
+The second ECO round of commit 49dc296, with placement as the estimator's
+source under the SPEF, ran again on the ECO database of ``top-route-3`` with
+the slice views of ``slice-route-4``, in a copy of the build folder. It routed
+with no violation, and the final stage made 54 flavour swaps (setup +3.2 ps,
+hold -6.2 ps in the flow's own timing). Sign-off ran its timing group alone
+(``--only timing``), so this is no sign-off::
+
+    SIGNOFF FAIL stereo_engine (not signed off): 5 passed; failed: clocks; open: slack, electrical; not run: ...
+
+``clocks`` failed only because its pending row has nothing under it any more:
+the clock pin of ``u_framing.column_index[6]`` is now under 60 ps at TT (55.1
+ps at SS in the flow's report).
+
+============================== ================= =================
+item (sign-off timing)          top-route-4       top-route-5
+============================== ================= =================
+setup, SS                       +3.0 ps           +3.2 ps
+hold, FF                        -7.7 ps (31)      -6.6 ps (31)
+clock-pin slew, TT              75.9 ps           passes
+pins over the slew limit        62 SS, 90 FF      34 SS, 68 FF
+worst slew, SS / FF             383.7 / 429.6 ps  330.5 / 379.4 ps
+============================== ================= =================
+
+The slew misses shrank but stayed, on the same long high-fanout nets. The
+repair left them under 256 ps by its own estimate (a 20% margin), so the
+placement estimate of these nets lies further under their extraction than
+that margin; the estimate was not compared with the extraction net by net. The hold misses are the port input registers, as
+before. DRC, LVS, IR drop and the simulations were not run on this database.
