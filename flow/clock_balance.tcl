@@ -515,6 +515,48 @@ namespace eval clock_balance {
         return ""
     }
 
+    # Registers that a net reaches, forward from an input or back from an output. Buffers,
+    # hold buffers among them, count no level, so that a register behind a chain of them is
+    # still found.
+    proc registers_behind {net direction depth {length 0}} {
+        set found {}
+        if {$depth > 6 || $length > 40} {
+            return $found
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || ($direction eq "in") == [$iterm isOutputSignal]} continue
+            if {[$master isSequential]} {
+                if {[[$iterm getMTerm] getName] ni {SE CLK}} {
+                    lappend found $inst
+                }
+                continue
+            }
+            set level [expr {[string match BUF* [$master getName]] || [string match HB* [$master getName]] ? 0 : 1}]
+            foreach next [$inst getITerms] {
+                if {[$next getNet] ne "NULL" && (($direction eq "in" && [$next isOutputSignal]) || ($direction eq "out" && [$next isInputSignal]))} {
+                    lappend found {*}[registers_behind [$next getNet] $direction [expr {$depth + $level}] [expr {$length + 1}]]
+                }
+            }
+        }
+        return $found
+    }
+
+    # the registers on the paths of every data port, by instance name
+    proc port_registers {} {
+        set registers {}
+        foreach term [[ord::get_db_block] getBTerms] {
+            if {[$term getSigType] ne "SIGNAL" || [$term getNet] eq "NULL" || [$term getName] in {scan_en test_mode}} continue
+            if {[llength [get_clocks -quiet [$term getName]]]} continue
+            set direction [expr {[$term getIoType] eq "INPUT" ? "in" : "out"}]
+            foreach inst [registers_behind [$term getNet] $direction 0] {
+                dict set registers [$inst getName] $inst
+            }
+        }
+        return $registers
+    }
+
     # Port registers more than the tolerance off their clock's mean arrival at SS or at FF,
     # grouped by the leaf that clocks them, get a buffer of their own at their centre. FF counts
     # too: input registers on long clock wires came 27 to 40 ps late at FF while they were at
@@ -602,13 +644,36 @@ namespace eval clock_balance {
             if {$count} {
                 insert_delay [$buffer findITerm A] $count
             }
+            set old_leaves {}
             foreach inst $insts {
                 set pin [$inst findITerm CLK]
+                dict set old_leaves [[$pin getNet] getName] 1
                 $pin disconnect
                 $pin connect $net
             }
+            foreach leaf_name [dict keys $old_leaves] {
+                remove_idle [$block findNet $leaf_name]
+            }
         }
         puts "$clock: [llength $plans] port register groups on new leaves"
+    }
+
+    # A leaf that has lost every register goes, with the buffers above it that then drive
+    # nothing.
+    proc remove_idle {net} {
+        while {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} return
+            }
+            if {[llength [$net getBTerms]]} return
+            set driver [driver_of $net]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} return
+            set feed [[$driver findITerm A] getNet]
+            puts "removed [$driver getName], which drove nothing"
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            set net $feed
+        }
     }
 
     variable tree_cache {}

@@ -54,48 +54,13 @@ proc clock_root {net} {
     }
 }
 
-# Buffers, hold buffers among them, count no level, so that a register behind a chain of
-# them is still found.
-proc port_registers {net direction depth {length 0}} {
-    set found {}
-    if {$depth > 6 || $length > 40} {
-        return $found
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock] || ($direction eq "in") == [$iterm isOutputSignal]} continue
-        if {[$master isSequential]} {
-            if {[[$iterm getMTerm] getName] ni {SE CLK}} {
-                lappend found $inst
-            }
-            continue
-        }
-        set level [expr {[string match BUF* [$master getName]] || [string match HB* [$master getName]] ? 0 : 1}]
-        foreach next [$inst getITerms] {
-            if {[$next getNet] ne "NULL" && (($direction eq "in" && [$next isOutputSignal]) || ($direction eq "out" && [$next isInputSignal]))} {
-                lappend found {*}[port_registers [$next getNet] $direction [expr {$depth + $level}] [expr {$length + 1}]]
-            }
-        }
-    }
-    return $found
-}
-
-set registers {}
-foreach term [$block getBTerms] {
-    if {[$term getSigType] ne "SIGNAL" || [$term getNet] eq "NULL" || [$term getName] in {scan_en test_mode}} continue
-    if {[llength [get_clocks -quiet [$term getName]]]} continue
-    set direction [expr {[$term getIoType] eq "INPUT" ? "in" : "out"}]
-    foreach inst [port_registers [$term getNet] $direction 0] {
-        dict set registers [$inst getName] $inst
-    }
-}
+source $::env(FLOW_DIR)/clock_balance.tcl
+set registers [clock_balance::port_registers]
 
 if {[llength [string trim $::env(BLOCKS)]]} {
     # A level with slices balances its tree again here, on the extracted parasitics: the
     # slices against its registers' mean, the port registers against their clock's mean,
     # and leaves that give more than 55 ps of slew at SS (sign-off allows 60 at TT) are split.
-    source $::env(FLOW_DIR)/clock_balance.tcl
     set clock_balance::parasitics spef
     set slices {}
     foreach inst [$block getInsts] {

@@ -37,11 +37,16 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# at a level with slices, leaves whose registers still see more than 55 ps of clock slew at SS
+# At a level with slices, port registers that the first round's reroute left more than 20 ps
+# off their clock's mean are grouped again (top-route-6 left the west input registers 37 to
+# 43 ps late at FF, where they missed hold), and leaves whose registers still see more than
+# 55 ps of clock slew at SS are split.
 if {[llength [string trim $::env(BLOCKS)]]} {
     source $::env(FLOW_DIR)/clock_balance.tcl
     set clock_balance::parasitics spef
+    set registers [clock_balance::port_registers]
     foreach clock {clk_core cfg_clk} {
+        clock_balance::port_groups $clock [dict values $registers] 20.0
         clock_balance::split_leaves $clock 55.0
     }
     read_sdc $::env(FLOW_SDC)
