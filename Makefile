@@ -56,7 +56,9 @@ SYNTH_VT := L
 SYNC_MODULES := synchronizer
 UTILIZATION := 0.54
 PLACE_DENSITY := 0.62
-MAX_UTILIZATION := 75
+# Revision B's core is 6% narrower around the same slices, which alone cover 76.5% of it,
+# so its repairs may fill up to 85%, the top's upper floorplan bound.
+MAX_UTILIZATION := $(if $(filter revb,$(VARIANT)),85,75)
 SLVT_SHARE := 0.25
 CHAIN_LIMIT := 1500
 FLOW_SDC := constraints/$(LEVEL).sdc
@@ -305,7 +307,7 @@ OWN_LOGS ?= build/signoff_own
 STA ?= sta -no_init -exit
 export METRICS_STAGE STARTING_UTILIZATION_RANGE TOP_OUT SLICE_OUT
 
-.PHONY: check_metrics check_metrics_final flat_timing ir_spread
+.PHONY: check_metrics check_metrics_final flat_timing ir_spread check_revisions
 
 # Each session prints its ok, FAIL, skip and figure lines, and fails unless its log ends in a
 # pass line, so that a crash fails too.
@@ -320,6 +322,15 @@ check_metrics:
 	@failed=0; \
 	$(call own_session,METRICS_STAGE=floorplan VIEW_CORNER=slow $(OPENROAD) flow/check_metrics.tcl,$(OWN_LOGS)/check_metrics.$(notdir $(BUILD)).floorplan.log) \
 	$(call own_session,VIEW_CORNER=slow $(OPENROAD) flow/check_metrics.tcl,$(OWN_LOGS)/check_metrics.$(notdir $(BUILD)).$(METRICS_STAGE).log) \
+	exit $$failed
+
+# Revision B against the base on the databases of REVISION_STAGE: outline, pins and slices.
+# A missing database fails the check.
+REVISION_STAGE ?= final
+check_revisions:
+	@mkdir -p $(OWN_LOGS)
+	@failed=0; \
+	$(call own_session,BASE_DB=build/stereo_engine/$(REVISION_STAGE).odb REVB_DB=build/stereo_engine-revb/$(REVISION_STAGE).odb $(OPENROAD) flow/check_revisions.tcl,$(OWN_LOGS)/check_revisions.$(REVISION_STAGE).log) \
 	exit $$failed
 
 # the top with each slice's netlist and parasitics inside, a session for each mode and corner

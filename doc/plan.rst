@@ -583,9 +583,12 @@ is taken on the extracted timing before any edit.
 The nets that these edits touch, and those of the buffers that the repairs add,
 lose their extracted parasitics, so the first round repairs hold and slew on
 them with no wires. At both levels a second ECO round (``flow/eco_hold.tcl``)
-extracts the first round's routed result and repairs again: leaves still over
-55 ps of slew are split (at the top), then electrical, setup and hold repair,
-with the same margins. Endpoints that hold repair leaves short of its 8 ps margin
+extracts the first round's routed result and repairs again. At the top, port
+registers that the first round's reroute left more than 20 ps off the mean
+are grouped again as above, and leaves still over 55 ps of slew are split.
+Electrical, setup and hold repair follow, with the same margins. A leaf whose
+registers have all moved to a new leaf is removed, with the buffers and delay
+cells above it that then drive nothing. Endpoints that hold repair leaves short of its 8 ps margin
 get delay cells (``BUFx2``) ahead of the pin nearest the endpoint that has
 25 ps of setup slack. On a port register that is the port's input to the
 synchronous reset gate, since the gate's reset input has little setup slack.
@@ -598,6 +601,14 @@ wire again, which moved the worst setup slack by up to 30 ps, so the top's ECO
 rounds repair setup to a 30 ps margin. Global routing at the top takes the nets
 with the least setup slack to the upper layers (resistance-aware layer
 assignment), with the slack read on the built tree.
+
+The top's flow constraints add two repair rules that sign-off does not hold.
+Nets are kept to 32 loads, since in ``top-route-6`` nets of 53 to 83 loads
+behind one ``BUFx24`` read up to 354 ps of slew at FF at their far pins,
+against Liberty's 320 ps, while the driver's output read 11 ps. Hold is
+repaired with 16 ps of uncertainty, not 8, at the slices' clock pins and at the
+registers that take a slice's outputs, because flat timing reads those paths up
+to 8 ps worse than the slices' timing views do.
 
 Until run ``top-route-2``, the slice's timing views were written without its
 parasitics: the extraction never reached the timer, and the views' clock paths

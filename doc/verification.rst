@@ -319,6 +319,28 @@ Sign-off reads 3.00% on VDD and 3.61% on VSS there, both at the node on which
 it puts ``u_slice2``'s current. Both rails are pending with reason 'tool:',
 and this check stands in for them.
 
+Revision check
+--------------
+
+``make check_revisions`` (``flow/check_revisions.tcl``) reads the base and
+revision B databases of one stage (``REVISION_STAGE``, ``final`` by default)
+and fails unless:
+
+* the outlines share their west, south and north edges, and revision B is
+  6% (within 0.5%) of the base width narrower at the east;
+* both have the same signal ports, every north, south and west pin has the
+  same layer and shape, and every east pin has the same layer, depth and span
+  against the new edge, so that the east pins keep their order and offsets;
+* every supply pin shape of the base west of the strip is in place, and one
+  that crosses into the strip is cut back to the new edge;
+* both place the same slices, of the same master, at the same places and
+  orientations, none of them in the strip, and the slice's abstract (size, pin
+  shapes and obstructions) is the same in both databases.
+
+A missing database fails it. On the placed databases of the base and of
+revision B it passes, and it fails on revision B with a moved west pin and
+reordered east pins, and with a moved slice (``tests/cases/bad_metrics``).
+
 RTL freeze
 ----------
 
