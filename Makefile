@@ -254,20 +254,23 @@ ci:
 # Full sign-off from the committed files: each level to GDS, the sign-off command on each
 # (reports in build/signoff/NAME, where the top's levels check finds the slice's), then the
 # project's own scripts. Every step runs, and the target fails at the end if any failed.
-OWN_CHECKS := check_floorplan_final check_scan_shift_final check_xstate check_metrics_final flat_timing ir_spread
+OWN_CHECKS := check_floorplan_final check_scan_shift_final check_xstate check_metrics_final flat_timing ir_spread check_revisions
 
 signoff:
 	$(MAKE) LEVEL=stereo_slice final views
 	$(MAKE) LEVEL=stereo_engine final
+	$(MAKE) LEVEL=stereo_engine VARIANT=revb final
 	status=0; \
 	$(SIGNOFF) run signoff/stereo_slice.toml || status=1; \
 	$(SIGNOFF) run signoff/stereo_engine.toml || status=1; \
+	$(SIGNOFF) run signoff/stereo_engine.toml -D variant=revb -D suffix=-revb || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; done; \
 	exit $$status
 
 check_floorplan_final:
 	$(MAKE) LEVEL=stereo_slice CHECK_STAGE=final check_floorplan
 	$(MAKE) LEVEL=stereo_engine CHECK_STAGE=final check_floorplan
+	$(MAKE) LEVEL=stereo_engine VARIANT=revb CHECK_STAGE=final check_floorplan
 
 check_scan_shift_final:
 	$(MAKE) LEVEL=stereo_slice check_scan_shift
@@ -276,6 +279,7 @@ check_scan_shift_final:
 check_metrics_final:
 	$(MAKE) LEVEL=stereo_slice check_metrics
 	$(MAKE) LEVEL=stereo_engine check_metrics
+	$(MAKE) LEVEL=stereo_engine VARIANT=revb check_metrics
 
 clean_level:
 	rm -rf $(BUILD)

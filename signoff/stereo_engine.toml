@@ -2,13 +2,17 @@ include = "signoff/stereo_engine.limits.toml"
 design = "design.json"
 patience = 4
 
+# Revision B: -D variant=revb -D suffix=-revb, with its own build and report folders.
+name = "stereo_engine$suffix"
+
 [vars]
 variant = "base"
+suffix = ""
 
 [files]
-synth = "build/stereo_engine/synth.v"
-odb = "build/stereo_engine/final.odb"
-gds = "build/stereo_engine/final.gds"
+synth = "build/stereo_engine$suffix/synth.v"
+odb = "build/stereo_engine$suffix/final.odb"
+gds = "build/stereo_engine$suffix/final.gds"
 
 [[mode]]
 name = "func"
