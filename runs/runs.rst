@@ -306,7 +306,7 @@ unless the row says otherwise.
      - 225,887
 
    * - ``top-grt-5``
-     - this commit's RTL
+     - 9c5cb43
      - stereo_engine
      - synthesis to global route with the first merge level comparing registered winner scores; detailed route started and stopped
      - +3.4 (flow)
@@ -315,6 +315,26 @@ unless the row says otherwise.
      - 0
      - not routed
      - 225,887
+   * - ``top-route-7``
+     - 51c8eac's ECO scripts, e429176's flow SDC
+     - stereo_engine
+     - routed from ``top-grt-5``, both ECO rounds, GDS; sign-off ``--only slack,electrical,clocks``
+     - +3.9
+     - 0.0
+     - -3.7
+     - 0
+     - 0 (router)
+     - 225,887
+   * - ``revb-grt-1``
+     - ba0b081
+     - stereo_engine, revision B
+     - synthesis to global route at 4 threads; detailed route started and stopped
+     - -9.8 (flow)
+     - -9.8 (flow)
+     - +7.9 (flow)
+     - 0
+     - not routed
+     - 212,334
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
-``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-5, grt-1, grt-2, revb-cts-1, revb-cts-2), ``top-route.rst`` (route-1 to route-6, grt-3 to grt-5),
+``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-5, grt-1, grt-2, revb-cts-1, revb-cts-2), ``top-route.rst`` (route-1 to route-7, grt-3 to grt-5, revb-grt-1),
 ``lanes-1.rst``.

@@ -532,3 +532,75 @@ ps, a 330 ps budget over 270 um from the reset pin), which the repair at global
 route closed. Routing usage is 4.8%, with no overflow. Detailed routing was
 started and then stopped, to free memory for the scan shift check of
 ``top-route-6``.
+
+top-route-7: top-grt-5 routed, with the second ECO round regrouping port registers
+----------------------------------------------------------------------------------
+
+``top-grt-5`` (the registered winner scores) went on from its global route
+through detailed routing, both ECO rounds and the final stage, in a copy of
+the build folder. The ECO rounds are those of commit 51c8eac (the second round
+groups port registers again on its extraction, and leaves that lose every
+register are removed); the flow constraints are still those of e429176, so
+this run has neither the fanout bound nor the crossing hold margin. The flow's
+own reports:
+
+================== ============ ============
+stage              setup, SS    hold, FF
+================== ============ ============
+global route       +3.4 ps      -1.9 ps
+detailed route     +2.9 ps      -27.5 ps
+ECO round 1        -6.3 ps      -14.4 ps
+final              +3.5 ps      -3.7 ps
+================== ============ ============
+
+Extraction after detailed routing cost 0.5 ps against the global-route
+estimate (57 ps in ``top-route-6``): no merge path is among the worst. The
+first round moved 55 groups of port registers and removed 37 clock buffers and
+delay cells that then drove nothing; the second moved 18 groups and removed 46.
+The final stage needed one flavour swap.
+
+Sign-off ran on the final database with ``--only slack,electrical,clocks``
+(its own output folder)::
+
+    fail hold/func/FF: -0.003717 ns (at least 0), u_slice7/win_score[154] to u_merge.spine[7].score_q[154]$_DFF_P_/D; 25 of 9854 endpoints miss, by 0.0351 ns in all
+    fail slew/func/SS: 1 pins over; worst _28038_/Y 0.325 ns (at most 0.32)
+    fail slew/func/TT: 78.229 ps (at most 60), u_confidence.u_rsqrt.normal[0]$_DFF_P_/CLK; 1 of 4708 pins over
+    pass setup/func/SS: 0.003907 ns (at least 0), pix_right_new[6] to u_framing.right_new_pin[6]$_SDFF_PN0_/D
+    pass port_skew/func/SS/clk_core: 0.017709 ns (at most 0.04715), u_framing.valid_pin$_SDFF_PN0_/CLK at 0.6359, mean 0.6536
+
+Setup is met at sign-off for the first time since ``top-route-4``, and port
+registers lie within 17.7 ps of the mean (39.4 ps in ``top-route-6``). The
+worst setup path is now a west input register (pix_right_new[6]), whose input
+has 330 ps outside the top and whose hold needs delay cells, so the two checks
+leave a window of a few ps on those paths. Hold misses by 3.7 ps on 25 paths
+from ``u_slice7`` to the spine registers, which the crossing hold margin of
+51c8eac covers. Slew: one pin, the output of an ``INVx1`` that drives
+``bc_column[26]`` to ``u_slice4`` and ``u_slice5``. The clock-pin slew of
+``u_confidence.u_rsqrt.normal[0]`` (78.2 ps at TT) is new: the register hangs
+on a trunk net of five sinks over 124 um behind a ``BUFx16f`` that the tree's
+wire repair placed. The second round did not split that net; why the round's
+extraction kept it under the split's 55 ps bound was not examined.
+
+revb-grt-1: revision B fits with the higher repair cap
+------------------------------------------------------
+
+Revision B on the scripts of ba0b081, from synthesis to global route, at four
+threads beside the base's runs. Its slices alone cover 76.5% of its core, and
+placement ended at 78.7% (``revb-cts-2`` stopped there on the 75% cap). With
+its cap at 85% the clock-tree stage repaired setup to -25.4 ps and hold to
+-12.2 ps, and global route reached:
+
+====================== ============ ============ ============
+stage                  setup, SS    hold, FF     utilization
+====================== ============ ============ ============
+after the clock tree   -25.4 ps     -12.2 ps     79.1%
+global route           -9.8 ps      +7.9 ps      79.1%
+====================== ============ ============ ============
+
+No overflow, with 5.8% of the routing resources used. The one endpoint under
+zero is the west input register ``u_framing.valid_pin``, whose clock arrives
+213 ps before the port delays' reference at SS, which the ECO stage's
+port-register grouping moves
+(it did so in ``top-route-7``). The revision check passes on the placed
+databases of this run and of the base's ``top-route-8``. Detailed routing was
+started and then stopped to leave the cores to the base's last ECO round.
