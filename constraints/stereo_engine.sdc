@@ -30,20 +30,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Repairs keep a net to 32 loads. The ECO rounds of top-route-6 left nets of 53 to 83 loads
-# behind a BUFx24, whose far pins read up to 354 ps of slew at FF once routed, against
-# Liberty's 320, while the driver's own output read 11 ps.
-set_max_fanout 32 [current_design]
-
-# Flat timing of top-route-6 read hold on paths across a slice edge up to 8 ps worse than
-# the slices' timing views (-7.6 ps from scan_in[1] into u_slice0, -5.4 ps from u_slice4 to
-# the spine), so the flow repairs hold at the slices' clock pins and at the registers that
-# take the slices' outputs with 8 ps more uncertainty.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_clock_uncertainty -hold 16 [get_pins u_slice*/clk_core]
-    set_clock_uncertainty -hold 16 [get_pins {u_merge.spine*/CLK u_confidence.sum_left*/CLK u_confidence.sum_square*/CLK}]
-}
-
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set cfg_outside [at_mean_arrival cfg_clk]

@@ -602,14 +602,6 @@ rounds repair setup to a 30 ps margin. Global routing at the top takes the nets
 with the least setup slack to the upper layers (resistance-aware layer
 assignment), with the slack read on the built tree.
 
-The top's flow constraints add two repair rules that sign-off does not hold.
-Nets are kept to 32 loads, since in ``top-route-6`` nets of 53 to 83 loads
-behind one ``BUFx24`` read up to 354 ps of slew at FF at their far pins,
-against Liberty's 320 ps, while the driver's output read 11 ps. Hold is
-repaired with 16 ps of uncertainty, not 8, at the slices' clock pins and at the
-registers that take a slice's outputs, because flat timing reads those paths up
-to 8 ps worse than the slices' timing views do.
-
 Until run ``top-route-2``, the slice's timing views were written without its
 parasitics: the extraction never reached the timer, and the views' clock paths
 were those of a slice without wires (FF 116 ps midway, against 166 ps of mean
