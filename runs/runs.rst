@@ -316,7 +316,7 @@ unless the row says otherwise.
      - not routed
      - 225,887
    * - ``top-route-7``
-     - 51c8eac's ECO scripts, e429176's flow SDC
+     - 8b70ffb (51c8eac's ECO scripts, e429176's flow SDC)
      - stereo_engine
      - routed from ``top-grt-5``, both ECO rounds, GDS; sign-off ``--only slack,electrical,clocks``
      - +3.9
@@ -335,6 +335,16 @@ unless the row says otherwise.
      - 0
      - not routed
      - 212,334
+   * - ``top-route-8``
+     - 51c8eac
+     - stereo_engine
+     - floorplan to GDS with the fanout bound and crossing hold margin; sign-off stopped (failed run)
+     - +3.6 (flow)
+     - 0.0 (flow)
+     - -46.6 (flow)
+     - 0
+     - 3 (router)
+     - 225,887
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
-``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-5, grt-1, grt-2, revb-cts-1, revb-cts-2), ``top-route.rst`` (route-1 to route-7, grt-3 to grt-5, revb-grt-1),
+``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-5, grt-1, grt-2, revb-cts-1, revb-cts-2), ``top-route.rst`` (route-1 to route-8, grt-3 to grt-5, revb-grt-1),
 ``lanes-1.rst``.

@@ -604,3 +604,35 @@ port-register grouping moves
 (it did so in ``top-route-7``). The revision check passes on the placed
 databases of this run and of the base's ``top-route-8``. Detailed routing was
 started and then stopped to leave the cores to the base's last ECO round.
+
+top-route-8: fanout bound and crossing hold margin (failed)
+-----------------------------------------------------------
+
+Commit 51c8eac added two repair rules to the top's flow constraints: nets kept
+to 32 loads (after ``top-route-6``'s slew misses on nets of 53 to 83 loads), and
+16 ps of hold uncertainty, not 8, at the slices' clock pins and at the spine
+registers that take slice outputs (flat timing had read those paths up to 8 ps
+worse than the slice views). The top was built from its floorplan on that
+commit in a copy of the build folder:
+
+================== ============ ============ ========
+stage              setup, SS    hold, FF     cells
+================== ============ ============ ========
+global route       -32.9 ps     +14.2 ps     38,934
+detailed route     -24.9 ps     +3.1 ps      38,934
+ECO round 1        +10.8 ps     -78.7 ps     40,151
+final              +3.6 ps      -46.6 ps     42,672
+================== ============ ============ ========
+
+The top had 1,928 more cells at global route than ``top-grt-5`` (37,006), on
+the same RTL. After the first round's
+reroute, 1,155 endpoints missed hold (worst ``u_framing.next_column[4]`` to
+``u_framing.column_index[4]``, -78.7 ps); the second round inserted 828 hold
+buffers and stopped short of its margin (RSZ-0064). After its reroute the final
+stage read -46.6 ps, on ``u_framing.column_right_new[3]`` and on paths from
+``scan_in`` to the slices that carry no hold buffer at all (``scan_in[5]`` to
+``u_slice1``, -44.8 ps). Detailed routing of the second round ended after 64
+iterations with three spacing markers on M3 against ``u_slice0``'s edge. The
+cause of the lost hold buffers was not established. The full sign-off run was
+started and stopped once the flow's figures were read; the constraints went
+back to e429176's (commit 8b70ffb), which built ``top-route-7``.
