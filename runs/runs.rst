@@ -318,7 +318,7 @@ unless the row says otherwise.
    * - ``top-route-7``
      - 8b70ffb (51c8eac's ECO scripts, e429176's flow SDC)
      - stereo_engine
-     - routed from ``top-grt-5``, both ECO rounds, GDS; sign-off ``--only slack,electrical,clocks``
+     - routed from ``top-grt-5``, both ECO rounds, GDS; full sign-off with ``--record``
      - +3.9
      - 0.0
      - -3.7

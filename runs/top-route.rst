@@ -581,6 +581,48 @@ on a trunk net of five sinks over 124 um behind a ``BUFx16f`` that the tree's
 wire repair placed. The second round did not split that net; why the round's
 extraction kept it under the split's 55 ps bound was not examined.
 
+After ``top-route-8`` failed, the flow constraints went back to those of this
+run (commit 8b70ffb), so that the repository builds it, and the full sign-off
+run with ``--record`` ran on it in ``build/stereo_engine``::
+
+    SIGNOFF FAIL stereo_engine (not signed off): 24 passed; failed: slack, clocks, levels; open: ir, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    fail pending/setup/*: nothing fails under the pending row stereo_engine:slack:setup/*: remove the row
+    fail levels stereo_slice: build/signoff/stereo_slice/report.json says PASS, but changed since: rtl/engine_merge.v
+    fail drop/VDD: 2.9991 % (at most 2), 21 mV at u_slice2 (218.389, 83.367)
+    fail drop/VSS: 3.6141 % (at most 2), 25.3 mV at u_slice2 (218.337, 83.483)
+
+The slack, electrical and clock items are those of the partial run above. DRC
+(the kit's deck), LVS, routing, grid, power (337.9 mW), placement,
+gate-level simulation, crossings and sdc pass. The setup row and the slice's
+stale report fail on their own: the row was written for ``top-route-6``, and
+the slice's sign-off report predates the merge change in ``rtl/``, which the
+slice does not use. The drop rows with reason 'tool:' read the same figures as
+in ``top-route-6`` on signoff 1.6d.
+
+============================== ================= =================
+item (sign-off)                 top-route-6       top-route-7
+============================== ================= =================
+setup, SS                       -20.0 ps (53)     +3.9 ps
+hold, FF                        -7.1 ps (16)      -3.7 ps (25)
+port-register skew, SS          39.4 ps           17.7 ps
+clock-pin slew, TT              passes            78.2 ps (1 pin)
+pins over the slew limit        0 SS, 6 TT, 36 FF 1 SS
+static drop VDD / VSS           3.00% / 3.61%     3.00% / 3.61%
+power                           337.7 mW          337.9 mW
+DRC, LVS, routing               pass              pass
+============================== ================= =================
+
+The project's own checks on this run: the four-state check passes; the drop
+check with the slices' current spread along their straps reads 0.85% VDD and
+0.89% VSS; utilization (73.8% at the floorplan), SLVT share (1.4%) and
+channels (11.976 um) pass; the floorplan check passes but for the two
+``clk_core`` chains, now of 2,291 flops. Flat timing puts the slices 15.5 ps
+(SS) and 8.3 ps (FF) from the top's registers and fails setup at SS by
+16.2 ps on three paths from ``u_result.line_kept[3]`` into ``u_slice7``'s
+reset, through ten hold buffers at the top and a 175 ps stage inside the
+slice (``u_slice7/hold6607``), which sign-off passes through the slice's
+view, and hold by 11.1 ps at FF on the winner paths from ``u_slice7``. The scan shift check was not run on this layout.
+
 revb-grt-1: revision B fits with the higher repair cap
 ------------------------------------------------------
 
