@@ -384,6 +384,12 @@ none, so this is a race in the bench's check rather than a fault seen at the
 pins. It is listed here and the run list is unchanged. The slice's seven
 mutant survivors are explained with the mutant figures above.
 
+The routed slice (``slice-route-4``) keeps four clock buffers whose outputs
+drive nothing (``clkbuf_leaf_6``, ``12``, ``14`` and ``16`` of
+``clk_core_regs``): its ECO stage moved their registers to leaves of their own
+and predates the removal of emptied leaves, which only the top's ECO rounds
+run. They stay until the slice is built again.
+
 Not run yet
 -----------
 
@@ -409,6 +415,11 @@ netlists. On ``top-route-6`` flat timing puts the slices within 0.3 ps (SS) and
 2.0 ps (FF) of the top's registers, finds sign-off's setup miss (-20.0 ps at
 SS) and misses hold by 9.5 ps at FF, mostly on the port input registers, in
 both modes. The four-state check and the scan shift check pass on its routed
-netlists: 35 chains and 47,332 flops, each chain flushed. The scan shift check
-was not run on ``top-route-2`` to ``top-route-5``: at the top it needs about
-28 GB, and it was not run beside the other jobs of those sessions.
+netlists: 35 chains and 47,332 flops, each chain flushed. On ``top-route-7`` flat timing puts the slices within 15.5 ps (SS) and
+8.3 ps (FF) of the top's registers, misses setup by 16.2 ps at SS on three
+paths into ``u_slice7``'s reset that sign-off passes, and misses hold by 11.1 ps
+at FF on the winner paths from ``u_slice7`` that sign-off reads at -3.7 ps. The
+four-state check passes on its routed netlists. The scan shift check
+was not run on ``top-route-2`` to ``top-route-5`` or on ``top-route-7``: at the
+top it needs about 28 GB, and it was not run beside the other jobs of those
+sessions.

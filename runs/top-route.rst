@@ -597,7 +597,9 @@ gate-level simulation, crossings and sdc pass. The setup row and the slice's
 stale report fail on their own: the row was written for ``top-route-6``, and
 the slice's sign-off report predates the merge change in ``rtl/``, which the
 slice does not use. The drop rows with reason 'tool:' read the same figures as
-in ``top-route-6`` on signoff 1.6d.
+in ``top-route-6`` on signoff 1.6d. The slice's sign-off then ran again on
+``slice-route-4`` at commit b978aa4 (SIGNOFF PASS, 28 checks), and the top's
+``--only levels`` run in its own folder passes.
 
 ============================== ================= =================
 item (sign-off)                 top-route-6       top-route-7
