@@ -419,7 +419,7 @@ netlists: 35 chains and 47,332 flops, each chain flushed. On ``top-route-7`` fla
 8.3 ps (FF) of the top's registers, misses setup by 16.2 ps at SS on three
 paths into ``u_slice7``'s reset that sign-off passes, and misses hold by 11.1 ps
 at FF on the winner paths from ``u_slice7`` that sign-off reads at -3.7 ps. The
-four-state check passes on its routed netlists. The scan shift check
-was not run on ``top-route-2`` to ``top-route-5`` or on ``top-route-7``: at the
-top it needs about 28 GB, and it was not run beside the other jobs of those
-sessions.
+four-state check and the scan shift check pass on its routed netlists: 35
+chains and 47,500 flops, each flushed. The scan shift check was not run on
+``top-route-2`` to ``top-route-5``: at the top it needs about 28 GB, and it was
+not run beside the other jobs of those sessions.

@@ -623,7 +623,14 @@ channels (11.976 um) pass; the floorplan check passes but for the two
 16.2 ps on three paths from ``u_result.line_kept[3]`` into ``u_slice7``'s
 reset, through ten hold buffers at the top and a 175 ps stage inside the
 slice (``u_slice7/hold6607``), which sign-off passes through the slice's
-view, and hold by 11.1 ps at FF on the winner paths from ``u_slice7``. The scan shift check was not run on this layout.
+view, and hold by 11.1 ps at FF on the winner paths from ``u_slice7``. The
+scan shift check passes on the routed netlists::
+
+    ok   chain 32 clk_core: 2291 flops, flushed in 2291 shifts
+    ok   chain 33 clk_core: 2291 flops, flushed in 2291 shifts
+    ok   chain 34 cfg_clk: 110 flops, flushed in 110 shifts
+    35 chains, 47500 flops, 2491 shift cycles, 755 s
+    scan shift check: PASS
 
 revb-grt-1: revision B fits with the higher repair cap
 ------------------------------------------------------
