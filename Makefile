@@ -24,6 +24,7 @@ BUILD := build/stereo_slice
 FLOORPLAN_SCRIPT := flow/slice_floorplan.tcl
 CTS_SCRIPTS := flow/cts.tcl
 ECO_SCRIPTS := flow/eco.tcl
+FINAL_FROM := eco_hold
 PDN_SCRIPT := flow/slice_pdn.tcl
 LEVEL_SCRIPTS := flow/slice_settings.tcl flow/slice_pins.tcl flow/engine_settings.tcl
 SIGNAL_LAYERS := M2-M5
@@ -37,6 +38,7 @@ BUILD := build/stereo_engine$(if $(filter revb,$(VARIANT)),-revb)
 FLOORPLAN_SCRIPT := flow/engine_floorplan.tcl
 CTS_SCRIPTS := flow/engine_cts.tcl flow/clock_balance.tcl flow/clock_report.tcl
 ECO_SCRIPTS := flow/eco.tcl flow/clock_balance.tcl
+FINAL_FROM := eco_fix
 PDN_SCRIPT := flow/engine_pdn.tcl
 LEVEL_SCRIPTS := flow/engine_settings.tcl
 SIGNAL_LAYERS := M2-M7
@@ -82,7 +84,7 @@ define hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn scan global_place detail_place cts global_route detail_route eco eco_hold final views picture check_floorplan check_scan_shift check_xstate flow_ci ci ci_bench ci_early_slice ci_early_engine signoff check_floorplan_final check_scan_shift_final clean_level FORCE
+.PHONY: synth floorplan pdn scan global_place detail_place cts global_route detail_route eco eco_hold eco_fix final views picture check_floorplan check_scan_shift check_xstate flow_ci ci ci_bench ci_early_slice ci_early_engine signoff check_floorplan_final check_scan_shift_final clean_level FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -95,6 +97,7 @@ global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
 eco: $(BUILD)/eco.odb
 eco_hold: $(BUILD)/eco_hold.odb
+eco_fix: $(BUILD)/eco_fix.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 views: $(BUILD)/views/$(LEVEL).lef
 
@@ -178,13 +181,22 @@ $(BUILD)/hash/eco_hold: $(BUILD)/eco.odb flow/eco_hold.tcl flow/clock_balance.tc
 $(BUILD)/eco_hold.odb: $(BUILD)/hash/eco_hold
 	$(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/eco_hold.log > /dev/null
 
+# At the top, fixes on the routed database that move no old cell and route again only the
+# nets that they change, on the extraction of the second round's result
+$(BUILD)/hash/eco_fix: $(BUILD)/eco_hold.odb flow/eco_fix.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_balance.tcl $(COMMON) $(BLOCK_LIBS) FORCE
+	$(call hash,$(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(BUILD)/eco_fix.odb: $(BUILD)/hash/eco_fix
+	SPEF_STAGE=eco_hold $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(BUILD)/logs/eco_hold_extract.log > /dev/null
+	$(OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(BUILD)/logs/eco_fix.log > /dev/null
+
 # fill, then the final database, DEF and netlist
-$(BUILD)/hash/final: $(BUILD)/eco_hold.odb flow/finish.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_report.tcl $(COMMON) $(BLOCK_LIBS) FORCE
+$(BUILD)/hash/final: $(BUILD)/$(FINAL_FROM).odb flow/finish.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_report.tcl $(COMMON) $(BLOCK_LIBS) FORCE
 	$(call hash,)
 
 $(BUILD)/final.odb: $(BUILD)/hash/final
-	SPEF_STAGE=eco_hold $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(BUILD)/logs/eco_hold_extract.log > /dev/null
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/final.log > /dev/null
+	SPEF_STAGE=$(FINAL_FROM) $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(BUILD)/logs/$(FINAL_FROM)_extract.log > /dev/null
+	FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/final.log > /dev/null
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 

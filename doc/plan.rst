@@ -593,6 +593,33 @@ get delay cells (``BUFx2``) ahead of the pin nearest the endpoint that has
 25 ps of setup slack. On a port register that is the port's input to the
 synchronous reset gate, since the gate's reset input has little setup slack.
 
+Since the second round also routes every wire again, its own repairs land on
+wires that it has not seen: ``top-route-7`` came out of it 3.7 ps short of hold
+at FF on 25 paths that the round had repaired to its 8 ps margin. At the top, a
+third stage (``flow/eco_fix.tcl``) therefore works on the routed database and the
+extraction of the second round's result, and moves and routes again only what it
+changes. Every cell that it does not add, resize or move is locked through
+legalization, and only the nets whose pins it changes lose their wires; the
+router then routes them among the kept wires. In that order it:
+
+#. gives registers whose clock pins see more than 55 ps of slew at SS a buffer
+   of their own: a leaf is split as above, and the registers on a trunk net,
+   which also drives buffers, get a ``BUFx4f`` at their centre, fed from that
+   net;
+#. repairs slew, capacitance and fanout on the extracted wires with a 10% slew
+   margin;
+#. removes hold buffers that paths into a slice's inputs no longer need: on
+   each such path with less than 50 ps of setup slack, the hold buffer with
+   the most hold slack goes, one at a time, while that slack is at least
+   30 ps. Flat timing of ``top-route-7`` read the path from
+   ``u_result.line_kept[3]`` into ``u_slice7``'s ``bc_valid`` 45 ps worse at SS
+   than the slice's timing view did, while ten hold buffers of the first repairs
+   sat on it with at least 93.8 ps of hold slack;
+#. adds ``BUFx2`` delay cells ahead of the pin nearest the endpoint that has
+   25 ps of setup slack on hold paths short of 6 ps, or of 14 ps on paths from
+   a slice's outputs, which flat timing of ``top-route-7`` read 7.4 ps worse at
+   FF than the slice's view.
+
 At the top, the nets that an ECO round changes are estimated from their
 placement with the resistance of M2, the highest of the signal layers, since
 the platform's average left spine nets whose far pins read at least a third

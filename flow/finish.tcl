@@ -1,4 +1,4 @@
-set checkpoint eco_hold
+set checkpoint $::env(FINAL_FROM)
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
 set reports $out/reports
