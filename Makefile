@@ -38,7 +38,7 @@ BUILD := build/stereo_engine$(if $(filter revb,$(VARIANT)),-revb)
 FLOORPLAN_SCRIPT := flow/engine_floorplan.tcl
 CTS_SCRIPTS := flow/engine_cts.tcl flow/clock_balance.tcl flow/clock_report.tcl
 ECO_SCRIPTS := flow/eco.tcl flow/clock_balance.tcl
-FINAL_FROM := eco_fix
+FINAL_FROM := eco_fix2
 PDN_SCRIPT := flow/engine_pdn.tcl
 LEVEL_SCRIPTS := flow/engine_settings.tcl
 SIGNAL_LAYERS := M2-M7
@@ -84,7 +84,7 @@ define hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn scan global_place detail_place cts global_route detail_route eco eco_hold eco_fix final views picture check_floorplan check_scan_shift check_xstate flow_ci ci ci_bench ci_early_slice ci_early_engine signoff check_floorplan_final check_scan_shift_final clean_level FORCE
+.PHONY: synth floorplan pdn scan global_place detail_place cts global_route detail_route eco eco_hold eco_fix eco_fix2 final views picture check_floorplan check_scan_shift check_xstate flow_ci ci ci_bench ci_early_slice ci_early_engine signoff check_floorplan_final check_scan_shift_final clean_level FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -98,6 +98,7 @@ detail_route: $(BUILD)/detail_route.odb
 eco: $(BUILD)/eco.odb
 eco_hold: $(BUILD)/eco_hold.odb
 eco_fix: $(BUILD)/eco_fix.odb
+eco_fix2: $(BUILD)/eco_fix2.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 views: $(BUILD)/views/$(LEVEL).lef
 
@@ -181,14 +182,36 @@ $(BUILD)/hash/eco_hold: $(BUILD)/eco.odb flow/eco_hold.tcl flow/clock_balance.tc
 $(BUILD)/eco_hold.odb: $(BUILD)/hash/eco_hold
 	$(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/eco_hold.log > /dev/null
 
+# One pass of the last fixes, tried up to three times: the router can stop on a pin without an
+# access point (DRT-1231) on a net that the pass kept, and the next attempt routes such nets
+# again too. Pin names in the log escape their brackets.
+define eco_fix_run
+	pins=""; \
+	for attempt in 1 2 3; do \
+	    ECO_FROM=$(1) ECO_TO=$(2) ECO_REROUTE_PINS="$$pins" $(OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(BUILD)/logs/$(2).log > /dev/null && break; \
+	    cp $(BUILD)/logs/$(2).log $(BUILD)/logs/$(2).attempt$$attempt.log; \
+	    found=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(BUILD)/logs/$(2).log | tr -d '\\'); \
+	    if [ -z "$$found" ] || [ $$attempt = 3 ]; then exit 1; fi; \
+	    pins="$$pins $$found"; \
+	done
+endef
+
 # At the top, fixes on the routed database that move no old cell and route again only the
-# nets that they change, on the extraction of the second round's result
+# nets that they change, on the extraction of the result before them, in two passes: the
+# second sees the first pass's changed nets extracted
 $(BUILD)/hash/eco_fix: $(BUILD)/eco_hold.odb flow/eco_fix.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_balance.tcl $(COMMON) $(BLOCK_LIBS) FORCE
 	$(call hash,$(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(BUILD)/eco_fix.odb: $(BUILD)/hash/eco_fix
 	SPEF_STAGE=eco_hold $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(BUILD)/logs/eco_hold_extract.log > /dev/null
-	$(OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(BUILD)/logs/eco_fix.log > /dev/null
+	$(call eco_fix_run,eco_hold,eco_fix)
+
+$(BUILD)/hash/eco_fix2: $(BUILD)/eco_fix.odb flow/eco_fix.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_balance.tcl $(COMMON) $(BLOCK_LIBS) FORCE
+	$(call hash,$(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(BUILD)/eco_fix2.odb: $(BUILD)/hash/eco_fix2
+	SPEF_STAGE=eco_fix $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(BUILD)/logs/eco_fix_extract.log > /dev/null
+	$(call eco_fix_run,eco_fix,eco_fix2)
 
 # fill, then the final database, DEF and netlist
 $(BUILD)/hash/final: $(BUILD)/$(FINAL_FROM).odb flow/finish.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_report.tcl $(COMMON) $(BLOCK_LIBS) FORCE

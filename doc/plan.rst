@@ -620,6 +620,15 @@ router then routes them among the kept wires. In that order it:
    a slice's outputs, which flat timing of ``top-route-7`` read 7.4 ps worse at
    FF than the slice's view.
 
+The stage runs twice (``eco_fix``, then ``eco_fix2`` on the extraction of the
+first pass's result), since the nets that a pass changes are estimated, not
+extracted, while it repairs: in ``top-route-9``, which had one pass, a path from
+``u_slice7`` to the spine that the pass left at 14 ps of hold slack or more
+came out at 5.8 ps once routed. The router can stop on a pin without an access
+point (DRT-1231) on a net that the pass kept, as it did on revision B; the
+Makefile then runs the pass again, up to three times, with those pins' nets
+routed again too.
+
 At the top, the nets that an ECO round changes are estimated from their
 placement with the resistance of M2, the highest of the signal layers, since
 the platform's average left spine nets whose far pins read at least a third

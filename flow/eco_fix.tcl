@@ -1,10 +1,14 @@
-# Last fixes on the routed database, on the extraction of the second round's routed result:
+# Last fixes on the routed database, on the extraction of the routed result before it:
 # registers whose clock pins still see too much slew get a buffer of their own, drivers over
 # the slew bound are repaired, and hold paths short of the margin get delay cells ahead of
 # their endpoints. Unlike the two rounds before it, this stage moves no cell that it did not
 # add or resize, and routes again only the nets whose pins it changed: every other wire stays
 # as extracted, so that the figures that it repairs on are the ones that the result has.
-set checkpoint eco_hold
+# It runs twice (ECO_FROM and ECO_TO name the databases), since the nets that the first pass
+# changes are estimated, not extracted: in top-route-9 a path from u_slice7 to the spine that
+# the first pass left at 14 ps of hold slack or more came out at 5.8 ps once routed.
+set checkpoint $::env(ECO_FROM)
+set stage $::env(ECO_TO)
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
 set reports $out/reports
@@ -24,7 +28,7 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_dont_use [get_lib_cells $dont_use_cells]
-stage_report eco_fix_before
+stage_report ${stage}_before
 
 # every instance's master, location and status, and every net's pins, before the edits
 proc net_pins {net} {
@@ -52,7 +56,7 @@ set clock_balance::parasitics spef
 set rehung 0
 foreach clock [lmap clock [all_clocks] {get_name $clock}] {
     if {[catch {clock_balance::tree_nets $clock} nets]} {
-        puts "eco_fix: $clock has no tree here ($nets)"
+        puts "$stage: $clock has no tree here ($nets)"
         continue
     }
     clock_balance::split_leaves $clock $clock_limit
@@ -93,8 +97,8 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
             $iterm disconnect
             $iterm connect $leaf
         }
-        puts [format "eco_fix: %s: %d registers on trunk net %s (%.1f ps of slew at SS) on a buffer of their own" \
-            $clock [llength $registers] [$net getName] $worst]
+        puts [format "%s: %s: %d registers on trunk net %s (%.1f ps of slew at SS) on a buffer of their own" \
+            $stage $clock [llength $registers] [$net getName] $worst]
         incr rehung
     }
 }
@@ -141,7 +145,7 @@ for {set round 0} {$round < 200} {incr round} {
     lappend removed [get_full_name $target]
     remove_buffers $target
 }
-puts "eco_fix: [llength $removed] surplus hold buffers removed: [lrange $removed 0 19]"
+puts "$stage: [llength $removed] surplus hold buffers removed: [lrange $removed 0 19]"
 
 # Hold paths short of the margin get a delay cell ahead of their pin nearest the endpoint that
 # has 25 ps of setup slack, up to eight a path, as in the second round. Paths from a slice's
@@ -190,7 +194,7 @@ for {set round 0} {$round < 1000} {incr round} {
         -buffer_name eco_delay_$mended -net_name eco_delay_net_$mended
     incr mended
 }
-puts "eco_fix: $mended delay cells added; [llength $passed] endpoints left: [lrange $passed 0 9]"
+puts "$stage: $mended delay cells added; [llength $passed] endpoints left: [lrange $passed 0 9]"
 
 # Only new, resized and moved cells move: every other cell is locked through legalization and gets
 # its status back after it.
@@ -230,10 +234,25 @@ foreach net [$block getNets] {
         dict set touched $name 1
     }
 }
-puts "eco_fix: $changed_cells cells new, resized or moved; [dict size $touched] nets to route again"
-stage_report eco_fix_placed
+# Pins that an earlier attempt's router found without an access point (DRT-1231), on nets
+# that the attempt had kept: their nets are routed again too, as the Makefile's retry asks.
+if {[info exists ::env(ECO_REROUTE_PINS)]} {
+    foreach name [string trim $::env(ECO_REROUTE_PINS)] {
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 $slash-1]]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $name $slash+1 end]]] eq "NULL"} {
+            error "$stage: no pin $name to route again"
+        }
+        if {[$iterm getNet] ne "NULL"} {
+            dict set touched [[$iterm getNet] getName] 1
+            puts "$stage: net [[$iterm getNet] getName] of $name routed again (DRT-1231 before)"
+        }
+    }
+}
+puts "$stage: $changed_cells cells new, resized or moved; [dict size $touched] nets to route again"
+stage_report ${stage}_placed
 
-global_route -end_incremental -congestion_report_file $reports/eco_fix.congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
 global_connect
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -242,8 +261,8 @@ foreach name [dict keys $touched] {
     }
 }
 if {[dict size $touched]} {
-    detailed_route -output_drc $reports/eco_fix.drc.rpt -drc_report_iter_step 5 -verbose 1
+    detailed_route -output_drc $reports/$stage.drc.rpt -drc_report_iter_step 5 -verbose 1
 }
-check_antennas -report_file $reports/eco_fix.antenna.rpt
+check_antennas -report_file $reports/$stage.antenna.rpt
 
-write_db $out/eco_fix.odb
+write_db $out/$stage.odb
