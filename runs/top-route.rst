@@ -687,3 +687,101 @@ iterations with three spacing markers on M3 against ``u_slice0``'s edge. The
 cause of the lost hold buffers was not established. The full sign-off run was
 started and stopped once the flow's figures were read; the constraints went
 back to e429176's (commit 8b70ffb), which built ``top-route-7``.
+
+top-route-9: a third ECO stage on the routed database
+-----------------------------------------------------
+
+``top-route-7``'s second-round database (``eco_hold.odb``) went through the new
+third ECO stage (``flow/eco_fix.tcl``, one pass, as commit b8dcff3 has it) and
+the final stage, both at six threads beside revision B's runs. The stage repairs on
+the extraction of the second round's routed result, locks every cell that it
+does not add or resize, and routes again only the nets whose pins change::
+
+    eco_fix: clk_core: 1 registers on trunk net net7071 (84.1 ps of slew at SS) on a buffer of their own
+    [INFO RSZ-0039] Resized 1 instances.
+    eco_fix: 1 surplus hold buffers removed: hold7335
+    eco_fix: 660 delay cells added; 0 endpoints left:
+    eco_fix: 662 cells new, resized or moved; 1224 nets to route again
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+Detailed routing of the 1,224 nets among the kept wires took 36.6 minutes
+(2,622 markers after the first iteration, none after the last). A first try
+of the stage, with 6 ps of hold margin on every path, routed 354 nets and was
+stopped after two iterations to take the wider margin on slice outputs.
+
+================== ============ ============
+stage (flow)       setup, SS    hold, FF
+================== ============ ============
+second round       +3.0 ps      -3.7 ps
+third stage, placed +2.7 ps     +6.4 ps
+final              +4.8 ps      +5.8 ps
+================== ============ ============
+
+The full sign-off run (``signoff run signoff/stereo_engine.toml -j 7
+--record``)::
+
+    SIGNOFF FAIL stereo_engine (not signed off): 25 passed; failed: slack, clocks, electrical; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+    fail pending/hold/*: nothing fails under the pending row stereo_engine:slack:hold/*: remove the row
+    fail pending/slew/*: nothing fails under the pending row stereo_engine:clocks:slew/*: remove the row
+    fail pending/slew/*: nothing fails under the pending row stereo_engine:electrical:slew/*: remove the row
+    pass setup/func/SS: 0.003957 ns (at least 0), pix_left_new[7] to u_framing.left_new_pin[7]$_SDFF_PN0_/D
+    pass hold/func/FF: 0.005803 ns (at least 0), u_slice7/win_score[126] to u_merge.spine[7].score_q[126]$_DFF_P_/D
+    pass slew/func/TT: 37.122 ps (at most 60), u_confidence.square_low[1]$_DFF_P_/CLK; 0 of 4708 pins over
+    pass slew/func/SS: 0 pins over; worst _28040_/Y 0.3179 ns (at most 0.32)
+    pass port_skew/func/SS/clk_core: 0.016213 ns (at most 0.04715), u_framing.valid_pin$_SDFF_PN0_/CLK at 0.6379, mean 0.6541
+    fail drop/VDD: 2.9991 % (at most 2), 21 mV at u_slice2 (218.389, 83.367) [open: tool: ...]
+    fail drop/VSS: 3.6141 % (at most 2), 25.3 mV at u_slice2 (218.337, 83.483) [open: tool: ...]
+
+Every item of slack, clocks and electrical passes; those three checks fail
+only on the pending rows of ``top-route-7``'s misses, which nothing fails
+under any more and which were then taken out of ``signoff/pending``. The
+checks were not run again without them. DRC (the kit's deck, 258 rules), LVS,
+routing, grid, power (338.0 mW), placement, gate-level simulation, crossings,
+sdc, levels and the function checks pass. The drop rows with reason 'tool:'
+read as before (tried again on signoff 1.6d). Hold at TT is +10.0 ps and at SS
++8.1 ps.
+
+The project's own checks on this run: the four-state check passes; the
+floorplan check passes but for the two 2,291-flop ``clk_core`` chains. Flat
+timing (both netlists and SPEFs) passes setup (+1.8 ps at SS, the slices 16.3 ps
+from the top's registers at SS and 9.0 ps at FF) and hold at SS (+8.1 ps), and
+fails hold at FF by 1.6 ps on three paths from ``u_slice7``'s winner outputs to
+the spine (worst ``u_slice7/u_best.win_score[126]`` to
+``u_merge.spine[7].score_q[126]``), which sign-off reads at +5.8 ps through the
+slice's view. The pass had left that path at 14 ps of hold slack or more on its
+estimated wires; routed, it came out at 5.8 ps. The scan shift check, the drop
+spread and the metrics were not run on this run.
+
+revb-route-1: revision B routed
+-------------------------------
+
+Revision B was built again from its floorplan on commit c144ed9's flow (with
+the flow constraints of e429176 that 8b70ffb restored, which ``revb-grt-1``
+predates), at eight threads,
+in a copy of the build folder, with ``top-route-7``'s synthesized netlist (the
+synthesis stage does not depend on the revision). The flow's own reports:
+
+====================== ============ ============ ============
+stage                  setup, SS    hold, FF     utilization
+====================== ============ ============ ============
+global route           -14.9 ps     +15.1 ps     79.1%
+ECO round 1 (before)   -20.6 ps     -31.4 ps     79.1%
+ECO round 2 (before)   +18.7 ps     -60.8 ps     79.1%
+====================== ============ ============ ============
+
+Global route had no overflow; detailed routing took 33.7 minutes and ended
+with no violation, as did both ECO rounds' reroutes (the first round changed
+1,346 cells). The third ECO stage's first pass (b8dcff3) added 585 delay cells and
+stopped in detailed routing at the start of its third iteration::
+
+    [ERROR DRT-1231] Pin u_subpixel.curvature_up_1\[16\]$_DFF_P_/D does not have access point
+
+A second attempt (c98e425), with that pin's net routed again too, stopped before routing
+because the retry looked the instance up by its unescaped name (fixed in the
+commit after this record's). A final stage run straight from the second round's
+database, outside the Makefile's chain, read setup +5.1 ps and hold -151.0 ps
+(``u_framing.next_column[2]`` to ``u_framing.column_index[2]``, where the
+second round had moved port registers onto new leaves with five and six delay
+cells and then left 15 endpoints short of its margin), so revision B needs the
+third stage and was not signed off.
