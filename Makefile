@@ -190,7 +190,7 @@ define eco_fix_run
 	for attempt in 1 2 3; do \
 	    ECO_FROM=$(1) ECO_TO=$(2) ECO_REROUTE_PINS="$$pins" $(OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(BUILD)/logs/$(2).log > /dev/null && break; \
 	    cp $(BUILD)/logs/$(2).log $(BUILD)/logs/$(2).attempt$$attempt.log; \
-	    found=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(BUILD)/logs/$(2).log | tr -d '\\'); \
+	    found=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(BUILD)/logs/$(2).log); \
 	    if [ -z "$$found" ] || [ $$attempt = 3 ]; then exit 1; fi; \
 	    pins="$$pins $$found"; \
 	done

@@ -237,9 +237,14 @@ foreach net [$block getNets] {
 # Pins that an earlier attempt's router found without an access point (DRT-1231), on nets
 # that the attempt had kept: their nets are routed again too, as the Makefile's retry asks.
 if {[info exists ::env(ECO_REROUTE_PINS)]} {
-    foreach name [string trim $::env(ECO_REROUTE_PINS)] {
+    foreach name [regexp -all -inline {\S+} $::env(ECO_REROUTE_PINS)] {
+        # the router prints a name's brackets escaped, as the database may keep them
         set slash [string last / $name]
-        set inst [$block findInst [string range $name 0 $slash-1]]
+        set plain [string map {\\ ""} [string range $name 0 $slash-1]]
+        set inst [$block findInst $plain]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $plain]]
+        }
         if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $name $slash+1 end]]] eq "NULL"} {
             error "$stage: no pin $name to route again"
         }
