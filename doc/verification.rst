@@ -390,6 +390,23 @@ drive nothing (``clkbuf_leaf_6``, ``12``, ``14`` and ``16`` of
 and predates the removal of emptied leaves, which only the top's ECO rounds
 run. They stay until the slice is built again.
 
+The slice's timing views and flat timing disagree at the slices' pins, and the
+cause was not found. On ``top-route-7`` flat timing read the path from
+``u_result.line_kept[3]`` into ``u_slice7``'s ``bc_valid`` 45 ps worse at SS than
+sign-off through the view (-16.2 against +29.3 ps), and the winner paths from
+``u_slice7`` to the spine 7.4 ps worse at FF. The top's third ECO stage answers
+with margins (50 ps of setup on paths into a slice before hold buffers there
+are kept, 14 ps of hold on paths from a slice), not with a better model; a
+path whose difference exceeds the margin can still fail in flat timing while
+sign-off passes it (``top-route-9``: -1.6 ps at FF in flat timing, +5.8 ps at
+sign-off).
+
+The third ECO stage repairs on estimated wires for the nets that it changes
+(placement, with M2's resistance at every corner), which reads those nets
+slower than routed at FF, so its hold margins shrink once routed; its second
+pass repairs on the first pass's extraction, but the second pass's own nets
+are estimated in turn.
+
 Not run yet
 -----------
 
@@ -420,6 +437,16 @@ netlists: 35 chains and 47,332 flops, each chain flushed. On ``top-route-7`` fla
 paths into ``u_slice7``'s reset that sign-off passes, and misses hold by 11.1 ps
 at FF on the winner paths from ``u_slice7`` that sign-off reads at -3.7 ps. The
 four-state check and the scan shift check pass on its routed netlists: 35
-chains and 47,500 flops, each flushed. The scan shift check was not run on
+chains and 47,500 flops, each flushed. On ``top-route-9`` (the third ECO
+stage, one pass) flat timing puts the slices within 16.3 ps (SS) and 9.0 ps (FF)
+of the top's registers, meets setup (+1.8 ps at SS) and hold at SS (+8.1 ps),
+and misses hold by 1.6 ps at FF on three winner paths from ``u_slice7`` that
+sign-off reads at +5.8 ps; the four-state check passes on it, and the scan
+shift check was not run on it. On ``top-route-10`` (the stage's second pass)
+flat timing puts the slices within 16.2 ps (SS) and 9.0 ps (FF), meets setup
+(+5.9 ps at SS) and hold at SS (+7.7 ps), and misses hold by 0.8 ps at FF on
+two port input paths, where it applies the input delay 7.6 ps earlier than
+sign-off, which reads +6.8 ps there; the four-state check passes on it and the
+scan shift check was not run on it. The scan shift check was not run on
 ``top-route-2`` to ``top-route-5``: at the top it needs about 28 GB, and it was
 not run beside the other jobs of those sessions.

@@ -356,15 +356,25 @@ unless the row says otherwise.
      - 0 (router)
      - 225,887
    * - ``revb-route-1``
-     - c144ed9 (third stage of b8dcff3, c98e425)
+     - c144ed9 (third stage of b8dcff3, c98e425, 6e26f01)
      - stereo_engine, revision B
-     - floorplan to both ECO rounds; third stage stopped (DRT-1231); not signed off
+     - floorplan to both ECO rounds; third stage stopped (DRT-1231) in three attempts; not signed off
      - +5.1 (flow, final from the second round)
      - 0.0 (flow)
      - -151.0 (flow)
      - 0
      - 0 (router, both rounds)
      - 212,334
+   * - ``top-route-10``
+     - c98e425
+     - stereo_engine
+     - ``top-route-9`` plus the third stage's second pass, GDS; full sign-off with ``--record``: SIGNOFF OPEN, only the 'tool:' drop rows open
+     - +3.8
+     - 0.0
+     - +6.7
+     - 0
+     - 0 (router)
+     - 225,887
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
-``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-5, grt-1, grt-2, revb-cts-1, revb-cts-2), ``top-route.rst`` (route-1 to route-9, grt-3 to grt-5, revb-grt-1, revb-route-1),
+``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-5, grt-1, grt-2, revb-cts-1, revb-cts-2), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1),
 ``lanes-1.rst``.
