@@ -627,8 +627,9 @@ extracted, while it repairs: in ``top-route-9``, which had one pass, a path from
 came out at 5.8 ps once routed. The router can stop on a pin without an access
 point (DRT-1231) on a net that the pass kept, as it did on revision B; the
 Makefile then runs the pass again, up to three times, with those pins' nets
-routed again too. On revision B (``revb-route-1``) each attempt stopped on a
-new pin, so this does not yet carry revision B through the stage.
+routed again too. On revision B (``revb-route-1``) each attempt that reached
+the router stopped on a new pin, so this does not yet carry revision B through
+the stage.
 
 At the top, the nets that an ECO round changes are estimated from their
 placement with the resistance of M2, the highest of the signal layers, since
