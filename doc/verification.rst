@@ -446,7 +446,7 @@ shift check was not run on it. On ``top-route-10`` (the stage's second pass)
 flat timing puts the slices within 16.2 ps (SS) and 9.0 ps (FF), meets setup
 (+5.9 ps at SS) and hold at SS (+7.7 ps), and misses hold by 0.8 ps at FF on
 two port input paths, where it applies the input delay 7.6 ps earlier than
-sign-off, which reads +6.8 ps there; the four-state check passes on it and the
-scan shift check was not run on it. The scan shift check was not run on
+sign-off, which reads +6.8 ps there; the four-state check and the scan shift
+check (35 chains, 47,500 flops, each flushed) pass on it. The scan shift check was not run on
 ``top-route-2`` to ``top-route-5``: at the top it needs about 28 GB, and it was
 not run beside the other jobs of those sessions.
