@@ -558,12 +558,52 @@ namespace eval clock_balance {
     }
 
     # Port registers more than the tolerance off their clock's mean arrival at SS or at FF,
-    # grouped by the leaf that clocks them, get a buffer of their own at their centre. FF counts
-    # too: input registers on long clock wires came 27 to 40 ps late at FF while they were at
-    # the mean at SS, and missed hold. It is fed from the
+    # grouped by the leaf that clocks them and then by place, get a buffer of their own at their
+    # centre. FF counts too: input registers on long clock wires came 27 to 40 ps late at FF
+    # while they were at the mean at SS, and missed hold. It is fed from the
     # net up the leaf's branch, with delay cells ahead of it, for which the group comes closest
     # to the mean at SS and at FF. Decisions are taken on the extracted parasitics first.
+    #
+    # A leaf of a gated clock can span the spine, and one buffer at the centre of registers
+    # 150 um apart gave 200 ps of clock slew (revb-route-1), so registers more than 30 um from
+    # every other one of the group form a group of their own. A net driven by a clock gate is
+    # no feed for a group more than 20 um away: the new branch loads the gate's weak output and
+    # delays every register below the gate, which the estimate here does not see (the same run
+    # put 97 um of wire on an ICGx1 and gave 225 ps of slew at its output).
+    variable cluster_um 30.0
+    variable gate_feed_um 20.0
+
+    proc clusters {insts} {
+        variable cluster_um
+        set limit [expr {$cluster_um * [[ord::get_db_block] getDbUnitsPerMicron]}]
+        set left $insts
+        set found {}
+        while {[llength $left]} {
+            set cluster [list [lindex $left 0]]
+            set left [lrange $left 1 end]
+            for {set index 0} {$index < [llength $cluster]} {incr index} {
+                lassign [[lindex $cluster $index] getLocation] x y
+                set rest {}
+                foreach inst $left {
+                    lassign [$inst getLocation] other_x other_y
+                    if {abs($x - $other_x) + abs($y - $other_y) <= $limit} {
+                        lappend cluster $inst
+                    } else {
+                        lappend rest $inst
+                    }
+                }
+                set left $rest
+            }
+            lappend found $cluster
+        }
+        # each group keeps the order of the list given
+        return [lmap cluster $found {
+            lmap inst $insts {expr {[lsearch -exact $cluster $inst] >= 0 ? $inst : [continue]}}
+        }]
+    }
+
     proc port_groups {clock registers tolerance} {
+        variable gate_feed_um
         set block [ord::get_db_block]
         lassign [register_means $clock] mean_fast mean_slow
         lassign [measure_step] step slow_step
@@ -580,7 +620,13 @@ namespace eval clock_balance {
             }
         }
         set plans {}
+        set placed_groups {}
         dict for {leaf_name insts} $groups {
+            foreach cluster [clusters $insts] {
+                lappend placed_groups $leaf_name $cluster
+            }
+        }
+        foreach {leaf_name insts} $placed_groups {
             set driver [driver_of [$block findNet $leaf_name]]
             if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
                 puts "$clock port registers on $leaf_name: no buffer drives them"
@@ -588,11 +634,17 @@ namespace eval clock_balance {
             }
             set fast 0.0
             set slow 0.0
+            set centre_x 0.0
+            set centre_y 0.0
             foreach inst $insts {
                 lassign [arrivals [$inst findITerm CLK]] early late
                 set fast [expr {$fast + $early / [llength $insts]}]
                 set slow [expr {$slow + $late / [llength $insts]}]
+                lassign [$inst getLocation] x y
+                set centre_x [expr {$centre_x + double($x) / [llength $insts]}]
+                set centre_y [expr {$centre_y + double($y) / [llength $insts]}]
             }
+            set gate_limit [expr {$gate_feed_um * [$block getDbUnitsPerMicron]}]
             lassign [arrivals [$driver findITerm A]] driver_fast driver_slow
             set leaf_fast [expr {$fast - $driver_fast}]
             set leaf_slow [expr {$slow - $driver_slow}]
@@ -600,6 +652,11 @@ namespace eval clock_balance {
             set buffer $driver
             while {$buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
                 set feed [[$buffer findITerm A] getNet]
+                set source [driver_of $feed]
+                if {$source ne "" && ![string match BUF* [[$source getMaster] getName]]} {
+                    lassign [$source getLocation] x y
+                    if {abs($x - $centre_x) + abs($y - $centre_y) > $gate_limit} break
+                }
                 lassign [arrivals [$buffer findITerm A]] feed_fast feed_slow
                 for {set count 0} {$count <= 8} {incr count} {
                     set error [expr {max(abs($feed_fast + $count * $step + $leaf_fast - $mean_fast), \
