@@ -182,18 +182,14 @@ $(BUILD)/hash/eco_hold: $(BUILD)/eco.odb flow/eco_hold.tcl flow/clock_balance.tc
 $(BUILD)/eco_hold.odb: $(BUILD)/hash/eco_hold
 	$(OPENROAD) flow/eco_hold.tcl 2>&1 | tee $(BUILD)/logs/eco_hold.log > /dev/null
 
-# One pass of the last fixes, tried up to three times: the router can stop on a pin without an
-# access point (DRT-1231) on a net that the pass kept, and the next attempt routes such nets
-# again too. Pin names in the log escape their brackets.
+# One pass of the last fixes. The router can stop on a pin without an access point
+# (DRT-1231) on a net that the pass kept; the pass then runs once more and routes every
+# signal net again.
 define eco_fix_run
-	pins=""; \
-	for attempt in 1 2 3; do \
-	    ECO_FROM=$(1) ECO_TO=$(2) ECO_REROUTE_PINS="$$pins" $(OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(BUILD)/logs/$(2).log > /dev/null && break; \
-	    cp $(BUILD)/logs/$(2).log $(BUILD)/logs/$(2).attempt$$attempt.log; \
-	    found=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(BUILD)/logs/$(2).log); \
-	    if [ -z "$$found" ] || [ $$attempt = 3 ]; then exit 1; fi; \
-	    pins="$$pins $$found"; \
-	done
+	ECO_FROM=$(1) ECO_TO=$(2) ECO_REROUTE_ALL=0 $(OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(BUILD)/logs/$(2).log > /dev/null || { \
+	    cp $(BUILD)/logs/$(2).log $(BUILD)/logs/$(2).attempt1.log; \
+	    grep -q '^\[ERROR DRT-1231\]' $(BUILD)/logs/$(2).log || exit 1; \
+	    ECO_FROM=$(1) ECO_TO=$(2) ECO_REROUTE_ALL=1 $(OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(BUILD)/logs/$(2).log > /dev/null; }
 endef
 
 # At the top, fixes on the routed database that move no old cell and route again only the

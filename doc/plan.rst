@@ -625,11 +625,12 @@ first pass's result), since the nets that a pass changes are estimated, not
 extracted, while it repairs: in ``top-route-9``, which had one pass, a path from
 ``u_slice7`` to the spine that the pass left at 14 ps of hold slack or more
 came out at 5.8 ps once routed. The router can stop on a pin without an access
-point (DRT-1231) on a net that the pass kept, as it did on revision B; the
-Makefile then runs the pass again, up to three times, with those pins' nets
-routed again too. On revision B (``revb-route-1``) each attempt that reached
-the router stopped on a new pin, so this does not yet carry revision B through
-the stage.
+point (DRT-1231) on a net that the pass kept. On revision B (``revb-route-1``)
+it did so in three attempts, on a new pin each time, although each attempt also
+routed again the nets of the pins that had failed before. The Makefile
+therefore runs a failed pass once more with every signal net routed again, as
+in the two ECO rounds, and that pass's figures rest on the new wires' estimates
+until the second pass or sign-off extracts them.
 
 At the top, the nets that an ECO round changes are estimated from their
 placement with the resistance of M2, the highest of the signal layers, since

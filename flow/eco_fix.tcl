@@ -234,31 +234,24 @@ foreach net [$block getNets] {
         dict set touched $name 1
     }
 }
-# Pins that an earlier attempt's router found without an access point (DRT-1231), on nets
-# that the attempt had kept: their nets are routed again too, as the Makefile's retry asks.
-if {[info exists ::env(ECO_REROUTE_PINS)]} {
-    foreach name [regexp -all -inline {\S+} $::env(ECO_REROUTE_PINS)] {
-        # the router prints a name's brackets escaped, as the database may keep them
-        set slash [string last / $name]
-        set plain [string map {\\ ""} [string range $name 0 $slash-1]]
-        set inst [$block findInst $plain]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {[ \\[ ] \\]} $plain]]
-        }
-        if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $name $slash+1 end]]] eq "NULL"} {
-            error "$stage: no pin $name to route again"
-        }
-        if {[$iterm getNet] ne "NULL"} {
-            dict set touched [[$iterm getNet] getName] 1
-            puts "$stage: net [[$iterm getNet] getName] of $name routed again (DRT-1231 before)"
-        }
-    }
-}
 puts "$stage: $changed_cells cells new, resized or moved; [dict size $touched] nets to route again"
 stage_report ${stage}_placed
 
 global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
 global_connect
+
+# The router can stop on a pin of a kept net that has no access point in the worker that
+# reaches it (DRT-1231). On revision B it did so in three attempts, on a new pin each time,
+# after the failing pins' nets had been routed again, so the Makefile's second attempt routes
+# every signal net again instead, as the two rounds before this stage do.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [$net getName] 1
+        }
+    }
+    puts "$stage: every signal net routed again (DRT-1231 before)"
+}
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
