@@ -576,7 +576,14 @@ The placement estimates of the tree's wires differ from extraction by up to
 (``flow/eco.tcl``): the slices against the registers' mean as above; port
 registers more than 20 ps off their clock's mean at SS or at FF get a leaf buffer of
 their own, fed from the net up their branch, with the delay cells, that brings
-them closest to the mean at SS and FF; and a leaf whose registers see more than
+them closest to the mean at SS and FF. Such registers are grouped by leaf and
+then by place, so that no group's registers lie more than 30 um from the rest of
+it. A net driven by a clock gate feeds only a group within 20 um of the gate,
+since a longer branch loads the gate's weak output and delays every register
+below the gate, which the estimate does not see. Revision B's first build
+(``revb-route-1``) had neither rule and hung registers 150 um apart on one
+buffer fed from an ``ICGx1`` through 97 um of new wire: 200 ps of clock slew
+at the registers and 151 ps of hold to repair. A leaf whose registers see more than
 55 ps of clock slew at SS is split in two along its longer side. Every decision
 is taken on the extracted timing before any edit.
 
