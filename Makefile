@@ -84,7 +84,7 @@ define hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn scan global_place detail_place cts global_route detail_route eco eco_hold eco_fix eco_fix2 final views picture check_floorplan check_scan_shift check_xstate flow_ci ci ci_bench ci_early_slice ci_early_engine signoff check_floorplan_final check_scan_shift_final clean_level FORCE
+.PHONY: synth floorplan pdn scan global_place detail_place cts global_route detail_route eco eco_hold eco_fix eco_fix2 final views picture check_floorplan check_scan_shift check_xstate flow_ci ci ci_bench ci_early_slice ci_early_engine signoff check_floorplan_final check_scan_shift_final check_xstate_final flat_timing_final ir_spread_final clean_level FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -285,7 +285,7 @@ ci:
 # Full sign-off from the committed files: each level to GDS, the sign-off command on each
 # (reports in build/signoff/NAME, where the top's levels check finds the slice's), then the
 # project's own scripts. Every step runs, and the target fails at the end if any failed.
-OWN_CHECKS := check_floorplan_final check_scan_shift_final check_xstate check_metrics_final flat_timing ir_spread check_revisions
+OWN_CHECKS := check_floorplan_final check_scan_shift_final check_xstate_final check_metrics_final flat_timing_final ir_spread_final check_revisions
 
 signoff:
 	$(MAKE) LEVEL=stereo_slice final views
@@ -306,6 +306,19 @@ check_floorplan_final:
 check_scan_shift_final:
 	$(MAKE) LEVEL=stereo_slice check_scan_shift
 	$(MAKE) LEVEL=stereo_engine check_scan_shift
+	$(MAKE) LEVEL=stereo_engine VARIANT=revb check_scan_shift
+
+check_xstate_final:
+	$(MAKE) check_xstate
+	$(MAKE) VARIANT=revb check_xstate
+
+flat_timing_final:
+	$(MAKE) flat_timing
+	$(MAKE) VARIANT=revb flat_timing
+
+ir_spread_final:
+	$(MAKE) ir_spread
+	$(MAKE) VARIANT=revb ir_spread
 
 check_metrics_final:
 	$(MAKE) LEVEL=stereo_slice check_metrics
@@ -380,9 +393,9 @@ flat_timing:
 # whole current on the centre and the ends of each of its supply pin shapes.
 IR_LIMIT_PCT := $(shell sed -n 's/^ir_drop_pct = //p' signoff/stereo_engine.limits.toml)
 ir_spread:
-	@mkdir -p $(OWN_LOGS)/ir_spread
+	@mkdir -p $(OWN_LOGS)/ir_spread.$(notdir $(TOP_OUT))
 	@failed=0; \
-	$(call own_session,IR_PHASE=prepare ODB=$(TOP_OUT)/layout/final.odb REPORT_DIR=$(OWN_LOGS)/ir_spread $(OPENROAD) flow/check_ir_spread.tcl,$(OWN_LOGS)/ir_spread.prepare.log) \
-	$(call own_session,IR_PHASE=analyze REPORT_DIR=$(OWN_LOGS)/ir_spread POWER_TSV=$(TOP_OUT)/power/instances.tsv SLICE_MW=$$(jq .figures.power_mw $(SLICE_OUT)/report.json) IR_LIMIT_PCT=$(IR_LIMIT_PCT) $(OPENROAD) flow/check_ir_spread.tcl,$(OWN_LOGS)/ir_spread.$(notdir $(TOP_OUT)).log) \
+	$(call own_session,IR_PHASE=prepare ODB=$(TOP_OUT)/layout/final.odb REPORT_DIR=$(OWN_LOGS)/ir_spread.$(notdir $(TOP_OUT)) $(OPENROAD) flow/check_ir_spread.tcl,$(OWN_LOGS)/ir_spread.$(notdir $(TOP_OUT)).prepare.log) \
+	$(call own_session,IR_PHASE=analyze REPORT_DIR=$(OWN_LOGS)/ir_spread.$(notdir $(TOP_OUT)) POWER_TSV=$(TOP_OUT)/power/instances.tsv SLICE_MW=$$(jq .figures.power_mw $(SLICE_OUT)/report.json) IR_LIMIT_PCT=$(IR_LIMIT_PCT) $(OPENROAD) flow/check_ir_spread.tcl,$(OWN_LOGS)/ir_spread.$(notdir $(TOP_OUT)).log) \
 	exit $$failed
 # end of own sign-off scripts
