@@ -38,7 +38,10 @@ BUILD := build/stereo_engine$(if $(filter revb,$(VARIANT)),-revb)
 FLOORPLAN_SCRIPT := flow/engine_floorplan.tcl
 CTS_SCRIPTS := flow/engine_cts.tcl flow/clock_balance.tcl flow/clock_report.tcl
 ECO_SCRIPTS := flow/eco.tcl flow/clock_balance.tcl
-FINAL_FROM := eco_fix2
+# Revision B's passes stop on DRT-1231 and route every net again, so their last repairs
+# land on wires that they have not seen; a slew-only pass on the second pass's extraction
+# follows (revb-route-2 left two broadcast inverters at 340 and 323 ps at SS).
+FINAL_FROM := $(if $(filter revb,$(VARIANT)),eco_slew,eco_fix2)
 PDN_SCRIPT := flow/engine_pdn.tcl
 LEVEL_SCRIPTS := flow/engine_settings.tcl
 SIGNAL_LAYERS := M2-M7
@@ -84,7 +87,7 @@ define hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn scan global_place detail_place cts global_route detail_route eco eco_hold eco_fix eco_fix2 final views picture check_floorplan check_scan_shift check_xstate flow_ci ci ci_bench ci_early_slice ci_early_engine signoff check_floorplan_final check_scan_shift_final check_xstate_final flat_timing_final ir_spread_final clean_level FORCE
+.PHONY: synth floorplan pdn scan global_place detail_place cts global_route detail_route eco eco_hold eco_fix eco_fix2 eco_slew final views picture check_floorplan check_scan_shift check_xstate flow_ci ci ci_bench ci_early_slice ci_early_engine signoff check_floorplan_final check_scan_shift_final check_xstate_final flat_timing_final ir_spread_final clean_level FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -99,6 +102,7 @@ eco: $(BUILD)/eco.odb
 eco_hold: $(BUILD)/eco_hold.odb
 eco_fix: $(BUILD)/eco_fix.odb
 eco_fix2: $(BUILD)/eco_fix2.odb
+eco_slew: $(BUILD)/eco_slew.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 views: $(BUILD)/views/$(LEVEL).lef
 
@@ -186,10 +190,10 @@ $(BUILD)/eco_hold.odb: $(BUILD)/hash/eco_hold
 # (DRT-1231) on a net that the pass kept; the pass then runs once more and routes every
 # signal net again.
 define eco_fix_run
-	ECO_FROM=$(1) ECO_TO=$(2) ECO_REROUTE_ALL=0 $(OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(BUILD)/logs/$(2).log > /dev/null || { \
+	ECO_FROM=$(1) ECO_TO=$(2) ECO_HOLD=$(3) ECO_REROUTE_ALL=0 $(OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(BUILD)/logs/$(2).log > /dev/null || { \
 	    cp $(BUILD)/logs/$(2).log $(BUILD)/logs/$(2).attempt1.log; \
 	    grep -q '^\[ERROR DRT-1231\]' $(BUILD)/logs/$(2).log || exit 1; \
-	    ECO_FROM=$(1) ECO_TO=$(2) ECO_REROUTE_ALL=1 $(OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(BUILD)/logs/$(2).log > /dev/null; }
+	    ECO_FROM=$(1) ECO_TO=$(2) ECO_HOLD=$(3) ECO_REROUTE_ALL=1 $(OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(BUILD)/logs/$(2).log > /dev/null; }
 endef
 
 # At the top, fixes on the routed database that move no old cell and route again only the
@@ -200,14 +204,21 @@ $(BUILD)/hash/eco_fix: $(BUILD)/eco_hold.odb flow/eco_fix.tcl flow/extract_spef.
 
 $(BUILD)/eco_fix.odb: $(BUILD)/hash/eco_fix
 	SPEF_STAGE=eco_hold $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(BUILD)/logs/eco_hold_extract.log > /dev/null
-	$(call eco_fix_run,eco_hold,eco_fix)
+	$(call eco_fix_run,eco_hold,eco_fix,1)
 
 $(BUILD)/hash/eco_fix2: $(BUILD)/eco_fix.odb flow/eco_fix.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_balance.tcl $(COMMON) $(BLOCK_LIBS) FORCE
 	$(call hash,$(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(BUILD)/eco_fix2.odb: $(BUILD)/hash/eco_fix2
 	SPEF_STAGE=eco_fix $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(BUILD)/logs/eco_fix_extract.log > /dev/null
-	$(call eco_fix_run,eco_fix,eco_fix2)
+	$(call eco_fix_run,eco_fix,eco_fix2,1)
+
+$(BUILD)/hash/eco_slew: $(BUILD)/eco_fix2.odb flow/eco_fix.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_balance.tcl $(COMMON) $(BLOCK_LIBS) FORCE
+	$(call hash,$(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(BUILD)/eco_slew.odb: $(BUILD)/hash/eco_slew
+	SPEF_STAGE=eco_fix2 $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(BUILD)/logs/eco_fix2_extract.log > /dev/null
+	$(call eco_fix_run,eco_fix2,eco_slew,0)
 
 # fill, then the final database, DEF and netlist
 $(BUILD)/hash/final: $(BUILD)/$(FINAL_FROM).odb flow/finish.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_report.tcl $(COMMON) $(BLOCK_LIBS) FORCE

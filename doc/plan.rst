@@ -637,7 +637,10 @@ it did so in three attempts, on a new pin each time, although each attempt also
 routed again the nets of the pins that had failed before. The Makefile
 therefore runs a failed pass once more with every signal net routed again, as
 in the two ECO rounds, and that pass's figures rest on the new wires' estimates
-until the second pass or sign-off extracts them.
+until the second pass or sign-off extracts them. On revision B both passes end
+that way (``revb-route-2``), so its flow adds a third pass (``eco_slew``) on the
+second pass's extraction that repairs clock slew and drivers only, since two
+broadcast inverters came out of the second pass's reroute over the slew limit.
 
 At the top, the nets that an ECO round changes are estimated from their
 placement with the resistance of M2, the highest of the signal layers, since

@@ -109,6 +109,10 @@ set_dont_use [get_lib_cells $dont_use_cells]
 # changed nets get
 repair_design -slew_margin 10
 
+# A pass with ECO_HOLD=0 stops here: it repairs clock slew and drivers alone, after a pass
+# whose router had to route every net again (see the Makefile).
+set repair_hold [expr {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD)}]
+
 # Paths into a slice's inputs with less than 50 ps of setup slack lose hold buffers that their
 # hold slack no longer needs, one at a time, the one with the most hold slack first, while that
 # slack stays at 30 ps or more. Flat timing of top-route-7 read the path from
@@ -124,7 +128,7 @@ proc on_block {pin} {
     return [[$inst getMaster] isBlock]
 }
 set removed {}
-for {set round 0} {$round < 200} {incr round} {
+for {set round 0} {$repair_hold && $round < 200} {incr round} {
     set target ""
     foreach path [find_timing_paths -path_delay max -slack_max $block_setup_margin -group_path_count 500 -endpoint_path_count 1] {
         if {![on_block [get_property $path endpoint]]} continue
@@ -160,7 +164,7 @@ proc from_block {path} {
 set mended 0
 set passed {}
 set added {}
-for {set round 0} {$round < 1000} {incr round} {
+for {set round 0} {$repair_hold && $round < 1000} {incr round} {
     set end ""
     foreach path [find_timing_paths -path_delay min -slack_max $block_hold_margin -group_path_count 1000 -endpoint_path_count 1] {
         set margin [expr {[from_block $path] ? $block_hold_margin : $hold_margin}]
