@@ -407,6 +407,15 @@ slower than routed at FF, so its hold margins shrink once routed; its second
 pass repairs on the first pass's extraction, but the second pass's own nets
 are estimated in turn.
 
+On revision B the third stage's incremental routing stops on DRT-1231 (a kept
+pin without an access point in the router's worker) in both passes, on
+``u_subpixel.curvature_step_3[22]``'s scan input in ``revb-route-2``, and the
+pass then routes every signal net again. That run's figures are therefore not
+repaired on the wires that it ends with: the final stage read hold +3.3 ps on
+its extraction, where the second pass had repaired to 6 ps on the first pass's.
+No new cell stood within 2 um of the pins that stopped ``revb-route-1``, and the
+cause was not found.
+
 Not run yet
 -----------
 

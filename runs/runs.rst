@@ -378,10 +378,10 @@ unless the row says otherwise.
    * - ``revb-route-2``
      - 2aff649
      - stereo_engine, revision B
-     - ``revb-route-1``'s routed database through both ECO rounds, the third stage's two passes and GDS
-     - +11.6 (flow)
-     - 0.0 (flow)
-     - +3.3 (flow)
+     - ``revb-route-1``'s routed database through both ECO rounds, the third stage's two passes and GDS; full sign-off with ``--record``: SIGNOFF FAIL on two slew pins, the 'tool:' drop rows open
+     - +10.5
+     - 0.0
+     - +3.3
      - 0
      - 0 (router)
      - 212,334
