@@ -385,7 +385,17 @@ unless the row says otherwise.
      - 0
      - 0 (router)
      - 212,334
+   * - ``revb-route-3``
+     - c4afef9
+     - stereo_engine, revision B
+     - ``revb-route-2`` plus the slew-only pass, GDS; sign-off of timing, electrical and clocks only (partial)
+     - +10.9
+     - 0.0
+     - +7.7
+     - 0
+     - 0 (router)
+     - 212,334
 
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
-``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-5, grt-1, grt-2, revb-cts-1, revb-cts-2), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1, revb-route-2),
+``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-5, grt-1, grt-2, revb-cts-1, revb-cts-2), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3),
 ``lanes-1.rst``.
