@@ -388,7 +388,7 @@ unless the row says otherwise.
    * - ``revb-route-3``
      - c4afef9
      - stereo_engine, revision B
-     - ``revb-route-2`` plus the slew-only pass, GDS; sign-off of timing, electrical and clocks only (partial)
+     - ``revb-route-2`` plus the slew-only pass, GDS; full sign-off with ``--record``: SIGNOFF OPEN, only the 'tool:' drop rows open
      - +10.9
      - 0.0
      - +7.7
