@@ -20,6 +20,9 @@ INCLUDES := $(if $(DESIGN_JSON),$(shell jq -r '.inc[]?' $(DESIGN_JSON)),rtl)
 
 # settings by level
 ifeq ($(LEVEL),stereo_slice)
+# The slice has one revision; a top's VARIANT reaches its sub-make on the command line, and
+# would otherwise enter the slice's stage settings and rebuild it.
+override VARIANT := base
 BUILD := build/stereo_slice
 FLOORPLAN_SCRIPT := flow/slice_floorplan.tcl
 CTS_SCRIPTS := flow/cts.tcl
