@@ -57,6 +57,9 @@ endif
 BLOCK_LEF := $(foreach block,$(BLOCKS),$(BLOCK_DIR)/views/$(block).lef)
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),slow $(BLOCK_DIR)/views/$(block)_slow.lib fast $(BLOCK_DIR)/views/$(block)_fast.lib)
 BLOCK_LIBS := $(filter-out slow fast,$(BLOCK_VIEWS))
+# each block's chain report, which the level's scan stitching and checks read
+BLOCK_CHAINS := $(foreach block,$(BLOCKS),$(block) $(BLOCK_DIR)/reports/scan_chains.txt)
+BLOCK_CHAIN_REPORTS := $(filter-out $(BLOCKS),$(BLOCK_CHAINS))
 BLOCK_INSERTION := $(foreach block,$(BLOCKS),$(foreach corner,fast slow,$(BLOCK_DIR)/views/$(block)_$(corner).insertion))
 
 PERIOD_PS := 943
@@ -75,7 +78,7 @@ CHECK_STAGE ?= global_place
 export FLOW_DIR := flow
 export DESIGN := $(LEVEL)
 export OUT := $(BUILD)
-export PLATFORM_DIR THREADS VARIANT SOURCES INCLUDES PERIOD_PS SYNTH_VT SYNC_MODULES BLOCKS BLOCK_LEF BLOCK_VIEWS BLOCK_INSERTION
+export PLATFORM_DIR THREADS VARIANT SOURCES INCLUDES PERIOD_PS SYNTH_VT SYNC_MODULES BLOCKS BLOCK_LEF BLOCK_VIEWS BLOCK_INSERTION BLOCK_CHAINS
 export FLOW_SDC UTILIZATION UTILIZATION_RANGE PLACE_DENSITY MAX_UTILIZATION SLVT_SHARE CHAIN_LIMIT
 export SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS CHECK_STAGE
 
@@ -140,7 +143,7 @@ $(BUILD)/scan.odb: $(BUILD)/hash/scan
 	$(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(BUILD)/logs/scan.log > /dev/null
 
 # global placement, chains, port buffers and electrical repair
-$(BUILD)/hash/global_place: $(BUILD)/scan.odb flow/place.tcl flow/scan_stitch.tcl $(COMMON) $(BLOCK_LIBS) FORCE
+$(BUILD)/hash/global_place: $(BUILD)/scan.odb flow/place.tcl flow/scan_stitch.tcl $(COMMON) $(BLOCK_LIBS) $(BLOCK_CHAIN_REPORTS) FORCE
 	$(call hash,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(SCAN_CHAINS))
 
 $(BUILD)/global_place.odb: $(BUILD)/hash/global_place
@@ -254,7 +257,7 @@ ifneq ($(BLOCKS),)
 $(BLOCK_LEF): FORCE
 	$(MAKE) LEVEL=stereo_slice views
 
-$(BLOCK_LIBS) $(BLOCK_INSERTION): $(BLOCK_LEF) ;
+$(BLOCK_LIBS) $(BLOCK_INSERTION) $(BLOCK_CHAIN_REPORTS): $(BLOCK_LEF) ;
 endif
 
 # abstract, one Liberty view and the registers' mean clock insertion a corner from the routed

@@ -525,8 +525,24 @@ so the engine has 35 chains. Chains never mix clocks and never end on a
 synchronizer's first stage. The flow stitches them by location: the flops of a
 clock are cut into strips of equal count, and each chain runs south to north
 through its strip in 5 um bands of alternating direction. A slice's chains
-hold 1,338 flops. The top's 4,414 scanned ``clk_core`` flops give its two
-chains 2,207 each, over the intended 1,500. Clock gates are ``ICGx1`` cells behind the wrapper
+hold 1,337 or 1,338 flops.
+
+The top has about 4,580 scanned ``clk_core`` flops, so its two ``clk_core``
+chains alone would hold about 2,290 each, over the 1,500 that a chain may
+hold. The 32 chains through the slices therefore go on at the top: each runs
+from its slice's ``scan_out`` pin through a tail of top ``clk_core`` flops
+before it reaches its ``scan_out`` port. Every ``clk_core`` chain comes to the
+same length T, the ceiling of the mean of all 34: a slice chain of L flops
+takes a tail of T - L, and the top's two own chains share the flops that are
+left. A tail grows from its slice pin, one flop a round to the nearest free
+flop of its end, the 32 tails taking turns, so that the tails take the spine's
+flops under their own slice. With 1,338-flop slice chains and 4,582 top
+flops, T is 1,394, the tails hold 56 or 57 flops and the top's own chains
+about 1,391. The chain report lists the tails as ``tail`` lines beside the
+own chains' ``chain`` lines, and the floorplan and scan shift checks count a
+slice chain's flops into the chain that runs through it.
+
+Clock gates are ``ICGx1`` cells behind the wrapper
 ``clock_gate``, with ``SE`` on ``scan_en``. ``test_mode`` bypasses the reset
 synchronizers so that resets are controlled from their pins during test.
 

@@ -148,24 +148,65 @@ if {$checkpoint in {floorplan pdn}} {
     exit 0
 }
 
+# a hardened block's chains from its chain report: master, pin index -> {clock pin, flops}
+set block_chains {}
+foreach {master path} $::env(BLOCK_CHAINS) {
+    if {![file exists $path]} {
+        fail "no chain report $path for $master"
+        continue
+    }
+    set handle [open $path]
+    foreach line [split [string trim [read $handle]] "\n"] {
+        if {[llength $line] != 6 || [lindex $line 0] ne "chain" || ![string is integer -strict [lindex $line 3]]} {
+            fail "unparsed line in $path: $line"
+            continue
+        }
+        dict set block_chains $master [lindex $line 1] [list [lindex $line 2] [lindex $line 3]]
+    }
+    close $handle
+}
+
+# A chain may pass through a block's chain (scan_in[i] to scan_out[i] of the block) and
+# go on at this level; the block chain's flops count towards its length and its clock pin's
+# root towards its clocks. Chains that pass through no block are this level's own.
 set excluded [scan_excluded]
 set on_chain {}
 set chain_clocks {}
+set through_blocks 0
 foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
     set net [$bterm getNet]
     set length 0
     set clocks {}
+    set block_clocks {}
     set last ""
     set ends 0
     while {$net ne "NULL"} {
         set next ""
+        set into_block ""
         foreach load [fanout $net] {
             if {$load eq "scan_out\[$index\]"} {
                 set ends 1
             } elseif {[string match *dbITerm* $load] && [[$load getMTerm] getName] eq "SI"} {
                 set next [$load getInst]
+            } elseif {[string match *dbITerm* $load] && [[[$load getInst] getMaster] isBlock]
+                      && [regexp {^scan_in\[(\d+)\]$} [[$load getMTerm] getName] -> pin]} {
+                set into_block [list [$load getInst] $pin]
             }
+        }
+        if {$into_block ne "" && $next eq ""} {
+            lassign $into_block inst pin
+            set master [[$inst getMaster] getName]
+            if {![dict exists $block_chains $master $pin]} {
+                fail "chain $index reaches [$inst getName] scan_in\[$pin\], which no chain report of $master lists"
+                break
+            }
+            lassign [dict get $block_chains $master $pin] clock_pin flops
+            incr length $flops
+            lappend block_clocks [clock_source [[$inst findITerm $clock_pin] getNet]]
+            set last ""
+            set net [[$inst findITerm "scan_out\[$pin\]"] getNet]
+            continue
         }
         if {$next eq ""} break
         if {[dict exists $on_chain [$next getName]]} {
@@ -187,15 +228,20 @@ foreach bterm [$block getBTerms] {
     if {$length > $::env(CHAIN_LIMIT)} {
         fail "chain $index has $length flops, over $::env(CHAIN_LIMIT)"
     }
-    set roots [lsort -unique [lmap clock_net $clocks {clock_source [$block findNet $clock_net]}]]
+    set roots [lsort -unique [concat $block_clocks [lmap clock_net $clocks {clock_source [$block findNet $clock_net]}]]]
     if {[llength $roots] != 1} {
         fail "chain $index mixes clocks $roots"
     }
     if {$last ne "" && [$last getName] in $excluded} {
         fail "chain $index ends on synchronizer [$last getName]"
     }
-    dict lappend chain_clocks [lindex $roots 0] $index
-    puts "     chain $index: $length flops on [lindex $roots 0]"
+    if {[llength $block_clocks]} {
+        incr through_blocks
+        puts "     chain $index: $length flops on [lindex $roots 0], [llength $block_clocks] block chain and [llength $clocks] own flops"
+    } else {
+        dict lappend chain_clocks [lindex $roots 0] $index
+        puts "     chain $index: $length flops on [lindex $roots 0]"
+    }
 }
 set loose 0
 foreach inst [$block getInsts] {
@@ -212,6 +258,18 @@ foreach inst [$block getInsts] {
 }
 if {$loose} {
     fail "$loose scan flops are on no chain"
+}
+set block_chain_count 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $block_chains $master]} {
+        incr block_chain_count [dict size [dict get $block_chains $master]]
+    }
+}
+if {$through_blocks != $block_chain_count} {
+    fail "$through_blocks chains pass through blocks, whose reports list $block_chain_count"
+} elseif {$block_chain_count} {
+    pass "$block_chain_count chains through blocks"
 }
 dict for {clock count} $::env(SCAN_CHAINS) {
     set found [expr {[dict exists $chain_clocks $clock] ? [llength [dict get $chain_clocks $clock]] : 0}]

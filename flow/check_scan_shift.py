@@ -19,17 +19,30 @@ def fail(message):
     sys.exit(1)
 
 
-def read_chains(path):
+# A level's own chains ("chain INDEX CLOCK FLOPS FIRST LAST") and, at a level with blocks,
+# the tails of its own flops that block chains run through before their scan_out port
+# ("tail INDEX CLOCK FLOPS FIRST LAST BLOCK/scan_out[PIN]").
+def read_chains(path, tails=None):
     chains = {}
     with open(path) as report:
         for line in report:
             if not line.strip():
                 continue
             fields = line.split()
+            if (len(fields) == 7 and fields[0] == "tail" and tails is not None
+                    and fields[1].isdigit() and fields[3].isdigit()):
+                tails[int(fields[1])] = (int(fields[3]), fields[4], fields[6])
+                continue
             if len(fields) != 6 or fields[0] != "chain" or not fields[1].isdigit() or not fields[3].isdigit():
                 fail(f"unparsed line in {path}: {line.strip()}")
             chains[int(fields[1])] = (fields[2], int(fields[3]))
     return chains
+
+
+# an instance name as the database writes it, in the netlist's escaped form
+def verilog_name(name):
+    plain = name.replace("\\[", "[").replace("\\]", "]")
+    return plain if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", plain) else "\\" + plain
 
 
 def instances(netlist):
@@ -48,15 +61,19 @@ def bits(expression):
 
 
 # Chains through the slices have the length of the slice chain that they reach through
-# buffers and inverters, with one inversion for each inverter on the way.
-def slice_chains(netlist, slice_lengths):
+# buffers and inverters, with one inversion for each inverter on the way, and the length of
+# the tail of top flops that follows it, if any.
+def slice_chains(netlist, slice_lengths, tails):
     drivers = {}
     blocks = []
+    scan_inputs = {}
     for cell, name, pins in instances(netlist):
         if re.match(r"(BUF|INV)x", cell):
             drivers[pins["Y"].strip()] = (pins["A"].strip(), cell.startswith("INV"))
         elif cell == "stereo_slice":
             blocks.append((name, bits(pins["scan_in"])[::-1], bits(pins["scan_out"])[::-1]))
+        elif cell.startswith("SDFH"):
+            scan_inputs[name] = pins.get("SI", "").strip()
 
     def source(net):
         inversions = 0
@@ -75,10 +92,27 @@ def slice_chains(netlist, slice_lengths):
             chain = int(found.group(1))
             if index not in slice_lengths:
                 fail(f"the slice's chain report has no chain {index}")
+            length = slice_lengths[index][1]
+            tail = tails.pop(chain, None)
+            if tail:
+                flops, first, after = tail
+                if after != f"{name}/scan_out[{index}]":
+                    fail(f"the tail of chain {chain} follows {after}, not {name}/scan_out[{index}]")
+                first = verilog_name(first)
+                if first not in scan_inputs:
+                    fail(f"the tail of chain {chain} starts on {first}, which is no scan flop of the netlist")
+                port, between = source(scan_inputs[first])
+                if port != outputs[index]:
+                    fail(f"{first} SI comes from {port}, not {name} scan_out[{index}]")
+                _, out_of = source(f"scan_out[{chain}]")
+                expected[chain] = (f"{name}[{index}] and {flops} top flops", length + flops, into + between + out_of)
+                continue
             port, out_of = source(f"scan_out[{chain}]")
             if port != outputs[index]:
                 fail(f"scan_out[{chain}] comes from {port}, not {name} scan_out[{index}]")
-            expected[chain] = (f"{name}[{index}]", slice_lengths[index][1], into + out_of)
+            expected[chain] = (f"{name}[{index}]", length, into + out_of)
+    if tails:
+        fail(f"tails {sorted(tails)} follow no slice chain")
     return expected
 
 
@@ -131,9 +165,12 @@ def main():
     if not ports:
         fail(f"no scan_in port in {netlist}")
     count = int(ports.group(1)) + 1
-    expected = {chain: (clock, length, 0) for chain, (clock, length) in read_chains(report).items()}
+    tails = {}
+    expected = {chain: (clock, length, 0) for chain, (clock, length) in read_chains(report, tails).items()}
     if args.level == "stereo_engine":
-        expected.update(slice_chains(netlist, read_chains(slice_report)))
+        expected.update(slice_chains(netlist, read_chains(slice_report), tails))
+    elif tails:
+        fail(f"{report} has tails, but the slice has no blocks")
     if sorted(expected) != list(range(count)):
         fail(f"{count} scan ports, but chains {sorted(expected)} are known")
 
