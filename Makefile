@@ -20,9 +20,6 @@ INCLUDES := $(if $(DESIGN_JSON),$(shell jq -r '.inc[]?' $(DESIGN_JSON)),rtl)
 
 # settings by level
 ifeq ($(LEVEL),stereo_slice)
-# The slice has one revision; a top's VARIANT reaches its sub-make on the command line, and
-# would otherwise enter the slice's stage settings and rebuild it.
-override VARIANT := base
 BUILD := build/stereo_slice
 FLOORPLAN_SCRIPT := flow/slice_floorplan.tcl
 CTS_SCRIPTS := flow/cts.tcl
@@ -254,8 +251,10 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt $(STREAM_GDS)
 
 # a hardened block's abstract and timing views come from its own build
 ifneq ($(BLOCKS),)
+# The slice has one revision: a top's VARIANT would reach the sub-make from the command
+# line, enter the slice's stage settings and rebuild it.
 $(BLOCK_LEF): FORCE
-	$(MAKE) LEVEL=stereo_slice views
+	$(MAKE) LEVEL=stereo_slice VARIANT=base views
 
 $(BLOCK_LIBS) $(BLOCK_INSERTION) $(BLOCK_CHAIN_REPORTS): $(BLOCK_LEF) ;
 endif
