@@ -215,7 +215,9 @@ the flops of each chain (review case R11). It also requires the chains to
 hold every scan flop of the netlist, and it fails when the chain report is
 newer than the netlist. At the top, each slice is simulated from the slice's
 netlist and a chain through a slice is expected to have the length of the
-slice chain that it reaches.
+slice chain that it reaches, plus that of the tail of top flops that follows
+it (the chain report's ``tail`` lines). The tail's first flop must take its
+``SI`` from the slice's ``scan_out`` pin that the report names.
 
 ``flow/check_xstate.py`` runs the top with the slices inside in Icarus
 Verilog from an all-X start. Both resets are held for their minimum of
@@ -277,6 +279,15 @@ Each check was seen to fail on a faulty copy of these netlists:
    * - four-state
      - the reset term of the register port's acknowledge cut in the top
      - ``reg_ack`` unknown from 55 ns, 389 unknown samples
+   * - floorplan (chains)
+     - the slice's chain report with chain 0 at 1,450 flops
+       (``tests/cases/bad_chains``), on the placed top of ``top-route-11``
+     - eight chains of 1,507 flops, over 1,500
+   * - scan shift
+     - the top's chain report with the tail of chain 0 said to follow
+       ``u_slice1`` (``tests/cases/bad_chains``), same netlist
+     - the tail of chain 0 follows ``u_slice1/scan_out[0]``, not
+       ``u_slice0/scan_out[0]``
 
 Own drop check at the top
 -------------------------

@@ -123,6 +123,7 @@ def main():
     parser.add_argument("--stage", choices=["detail_place", "final"], default="final",
                         help="the stage whose netlist is shifted, at both levels")
     parser.add_argument("--netlist", help="another netlist in place of BUILD/STAGE.v")
+    parser.add_argument("--chains", help="another chain report in place of BUILD/reports/scan_chains.txt")
     parser.add_argument("--slice-build", default="build/stereo_slice")
     parser.add_argument("--slice-netlist", help="another slice netlist in place of SLICE_BUILD/STAGE.v")
     parser.add_argument("--work", default="build/own_checks")
@@ -132,7 +133,7 @@ def main():
 
     build = args.build or f"build/{args.level}"
     netlist = args.netlist or f"{build}/{args.stage}.v"
-    report = f"{build}/reports/scan_chains.txt"
+    report = args.chains or f"{build}/reports/scan_chains.txt"
     slice_netlist = args.slice_netlist or f"{args.slice_build}/{args.stage}.v"
     slice_report = f"{args.slice_build}/reports/scan_chains.txt"
     pairs = [(netlist, report)]
