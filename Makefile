@@ -303,14 +303,28 @@ ci:
 # project's own scripts. Every step runs, and the target fails at the end if any failed.
 OWN_CHECKS := check_floorplan_final check_scan_shift_final check_xstate_final check_metrics_final flat_timing_final ir_spread_final check_revisions
 
+# The two revisions of the top build side by side on the slice's views, each with THREADS
+# threads, and their sign-off runs follow the slice's (the top's levels check reads it) side
+# by side too, each with SIGNOFF_JOBS jobs.
+SIGNOFF_JOBS ?= 7
+SLICE_LEF := build/stereo_slice/views/stereo_slice.lef
+
+.PHONY: top_base top_revb signoff_base signoff_revb
+top_base:
+	$(MAKE) LEVEL=stereo_engine -o $(SLICE_LEF) final
+top_revb:
+	$(MAKE) LEVEL=stereo_engine VARIANT=revb -o $(SLICE_LEF) final
+signoff_base:
+	$(SIGNOFF) run signoff/stereo_engine.toml -j $(SIGNOFF_JOBS)
+signoff_revb:
+	$(SIGNOFF) run signoff/stereo_engine.toml -D variant=revb -D suffix=-revb -j $(SIGNOFF_JOBS)
+
 signoff:
 	$(MAKE) LEVEL=stereo_slice final views
-	$(MAKE) LEVEL=stereo_engine final
-	$(MAKE) LEVEL=stereo_engine VARIANT=revb final
+	$(MAKE) -j2 top_base top_revb
 	status=0; \
-	$(SIGNOFF) run signoff/stereo_slice.toml || status=1; \
-	$(SIGNOFF) run signoff/stereo_engine.toml || status=1; \
-	$(SIGNOFF) run signoff/stereo_engine.toml -D variant=revb -D suffix=-revb || status=1; \
+	$(SIGNOFF) run signoff/stereo_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -j2 -k signoff_base signoff_revb || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; done; \
 	exit $$status
 
