@@ -1,7 +1,7 @@
 # Last fixes on the routed database, on the extraction of the routed result before it:
 # registers whose clock pins still see too much slew get a buffer of their own, drivers over
-# the slew bound are repaired, and hold paths short of the margin get delay cells ahead of
-# their endpoints. Unlike the two rounds before it, this stage moves no cell that it did not
+# the slew bound are repaired, setup paths short of the margin are repaired, and hold paths
+# short of the margin get delay cells ahead of their endpoints. Unlike the two rounds before it, this stage moves no cell that it did not
 # add or resize, and routes again only the nets whose pins it changed: every other wire stays
 # as extracted, so that the figures that it repairs on are the ones that the result has.
 # It runs twice (ECO_FROM and ECO_TO name the databases), since the nets that the first pass
@@ -112,6 +112,15 @@ repair_design -slew_margin 10
 # A pass with ECO_HOLD=0 stops here: it repairs clock slew and drivers alone, after a pass
 # whose router had to route every net again (see the Makefile).
 set repair_hold [expr {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD)}]
+
+# Setup paths short of 5 ps get the rounds' setup repair once more, on the extracted wires.
+# The second round repairs on estimated wires with a 30 ps margin, and top-route-11 still
+# came to this stage at -8.4 ps at SS: a merge-tree select net of 84 loads, routed again in
+# that round, took 185 ps to its farthest load. The hold repair below then starts from the
+# setup slack that this leaves.
+if {$repair_hold} {
+    repair_timing -setup -setup_margin 5 -max_utilization $::env(MAX_UTILIZATION)
+}
 
 # Paths into a slice's inputs with less than 50 ps of setup slack lose hold buffers that their
 # hold slack no longer needs, one at a time, the one with the most hold slack first, while that
