@@ -395,7 +395,27 @@ unless the row says otherwise.
      - 0
      - 0 (router)
      - 212,334
+   * - ``top-route-11``
+     - 0b2302c
+     - stereo_engine
+     - scan tails (chains of 1,394 flops); global placement to the third stage's first pass, stopped there (setup short at SS, input-register hold left); no GDS
+     - -8.4 (flow, before the third stage)
+     - -20.5 (flow)
+     - -9.8 (flow)
+     - 0
+     - 0 (router, both rounds)
+     - not measured
+   * - ``revb-route-4``
+     - 0b2302c
+     - stereo_engine, revision B
+     - scan tails; global placement to the third stage's first pass, stopped in its second attempt (DRT-1231 in the first; 34 input-register hold endpoints left); no GDS
+     - +0.2 (flow, third stage placed)
+     - 0.0 (flow)
+     - -11.5 (flow, third stage placed)
+     - 0
+     - 0 (router, both rounds)
+     - not measured
 
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
-``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-5, grt-1, grt-2, revb-cts-1, revb-cts-2), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3),
+``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-5, grt-1, grt-2, revb-cts-1, revb-cts-2), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3, top-route-11 and revb-route-4),
 ``lanes-1.rst``.
