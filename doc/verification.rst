@@ -425,7 +425,14 @@ pass then routes every signal net again. That run's figures are therefore not
 repaired on the wires that it ends with: the final stage read hold +3.3 ps on
 its extraction, where the second pass had repaired to 6 ps on the first pass's.
 No new cell stood within 2 um of the pins that stopped ``revb-route-1``, and the
-cause was not found.
+cause was not found. The same pin stopped ``revb-route-4``'s first pass, with
+the flop at the same place, (403.542, 15.660) um, in ``revb-route-3`` and
+``revb-route-4``; ``top-route-11``'s first pass stopped on the scan input of
+``u_subpixel.gradient_step_2[5]``. Every pin that has stopped the router so
+far is an input of an ``SDFHx1`` scan flop: ``SI`` of
+``u_subpixel.curvature_step_3[22]`` (``revb-route-2`` to ``revb-route-4``) and of
+``u_subpixel.gradient_step_2[5]``, ``D`` of ``u_subpixel.curvature_up_1[16]``
+(``revb-route-1`` and ``revb-route-3``) and ``SE`` of ``u_status.column_count[28]``.
 
 Not run yet
 -----------
