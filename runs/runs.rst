@@ -415,7 +415,17 @@ unless the row says otherwise.
      - 0
      - 0 (router, both rounds)
      - not measured
+   * - ``top-route-12``
+     - cdecc71
+     - stereo_engine
+     - ``top-route-11`` through the second round, then the third stage with setup repair, GDS; sign-off ``--only slack,clocks,electrical``: SIGNOFF FAIL (hold at 11 input registers, one slew pin)
+     - +7.6
+     - 0.0
+     - -3.8
+     - 0
+     - 0 (router)
+     - not measured
 
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
-``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-5, grt-1, grt-2, revb-cts-1, revb-cts-2), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3, top-route-11 and revb-route-4),
+``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-5, grt-1, grt-2, revb-cts-1, revb-cts-2), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3, top-route-11, top-route-12 and revb-route-4),
 ``lanes-1.rst``.
