@@ -631,6 +631,10 @@ router then routes them among the kept wires. In that order it:
    net;
 #. repairs slew, capacitance and fanout on the extracted wires with a 10% slew
    margin;
+#. repairs setup paths short of 5 ps with the rounds' setup repair, on the
+   extracted wires (``top-route-11`` came to this stage at -8.4 ps on a
+   merge-tree select net of 84 loads that the second round had repaired on
+   estimated wires);
 #. removes hold buffers that paths into a slice's inputs no longer need: on
    each such path with less than 50 ps of setup slack, the hold buffer with
    the most hold slack goes, one at a time, while that slack is at least
