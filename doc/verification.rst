@@ -418,6 +418,15 @@ slower than routed at FF, so its hold margins shrink once routed; its second
 pass repairs on the first pass's extraction, but the second pass's own nets
 are estimated in turn.
 
+With the scan tails, the last flop of each chain through a slice drives a
+``scan_out`` port, which mode ``func`` constrains like the other ports, so 32
+more registers are port registers (100 in ``top-route-12``, all within
+21.0 ps of their mean). They enter the ECO rounds' port register groups, and
+``top-route-11``'s first round made 63 groups against 55 in ``top-route-10``;
+whether these groups moved the clock branches of the west input registers,
+which missed hold in ``top-route-11`` and ``top-route-12``, was not
+established.
+
 On revision B the third stage's incremental routing stops on DRT-1231 (a kept
 pin without an access point in the router's worker) in both passes, on
 ``u_subpixel.curvature_step_3[22]``'s scan input in ``revb-route-2``, and the
