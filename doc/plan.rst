@@ -634,7 +634,8 @@ router then routes them among the kept wires. In that order it:
 #. repairs setup paths short of 5 ps with the rounds' setup repair, on the
    extracted wires (``top-route-11`` came to this stage at -8.4 ps on a
    merge-tree select net of 84 loads that the second round had repaired on
-   estimated wires);
+   estimated wires); the delay cells of the hold repairs are kept out of it,
+   since their hold would have to be repaired again;
 #. removes hold buffers that paths into a slice's inputs no longer need: on
    each such path with less than 50 ps of setup slack, the hold buffer with
    the most hold slack goes, one at a time, while that slack is at least
@@ -645,7 +646,12 @@ router then routes them among the kept wires. In that order it:
 #. adds ``BUFx2`` delay cells ahead of the pin nearest the endpoint that has
    25 ps of setup slack on hold paths short of 6 ps, or of 14 ps on paths from
    a slice's outputs, which flat timing of ``top-route-7`` read 7.4 ps worse at
-   FF than the slice's view.
+   FF than the slice's view. Where no pin has 25 ps but one has 21 ps, an SLVT
+   ``BUFx2`` goes there: by the kit's tables it costs about 19 ps at SS against
+   the LVT cell's 22 ps, for about 10 ps of hold at FF either way. The west
+   input registers of ``top-route-12`` had only 22 to 26 ps between their
+   setup slack at SS and their hold slack at FF, since their clock comes off
+   a 135 um tree stage that is mostly wire.
 
 The stage runs twice (``eco_fix``, then ``eco_fix2`` on the extraction of the
 first pass's result), since the nets that a pass changes are estimated, not

@@ -118,8 +118,16 @@ set repair_hold [expr {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD)}]
 # came to this stage at -8.4 ps at SS: a merge-tree select net of 84 loads, routed again in
 # that round, took 185 ps to its farthest load. The hold repair below then starts from the
 # setup slack that this leaves.
+# Delay cells stay out of it: their hold would have to be mended again below.
 if {$repair_hold} {
+    set delay_cells [get_cells -quiet -regexp {hold[0-9]+|hold_delay_[0-9]+|eco_delay_[0-9]+}]
+    if {[llength $delay_cells]} {
+        set_dont_touch $delay_cells
+    }
     repair_timing -setup -setup_margin 5 -max_utilization $::env(MAX_UTILIZATION)
+    if {[llength $delay_cells]} {
+        unset_dont_touch $delay_cells
+    }
 }
 
 # Paths into a slice's inputs with less than 50 ps of setup slack lose hold buffers that their
@@ -161,7 +169,11 @@ for {set round 0} {$repair_hold && $round < 200} {incr round} {
 puts "$stage: [llength $removed] surplus hold buffers removed: [lrange $removed 0 19]"
 
 # Hold paths short of the margin get a delay cell ahead of their pin nearest the endpoint that
-# has 25 ps of setup slack, up to eight a path, as in the second round. Paths from a slice's
+# has 25 ps of setup slack, up to eight a path, as in the second round. Where no pin has 25 ps
+# but one has 21, an SLVT BUFx2 goes there instead: it costs about 19 ps at SS against the LVT
+# cell's 22 for about the same 10 ps of hold at FF. top-route-12's west input registers had a
+# window of only 22 to 26 ps between setup at SS and hold at FF (their clock comes off a long
+# trunk wire), and missed hold by up to 3.8 ps with 23 to 26 ps of setup slack. Paths from a slice's
 # outputs take a wider margin: flat timing of top-route-7, with the slice's own netlist and
 # wires, read the paths from u_slice7's winner outputs to the spine 7.4 ps worse at FF than
 # the slice's timing view did (-11.1 against -3.7 ps).
@@ -186,14 +198,24 @@ for {set round 0} {$repair_hold && $round < 1000} {incr round} {
     set name [get_full_name [get_property $end endpoint]]
     dict incr added $name
     set choice ""
+    set fallback ""
     set start [get_full_name [get_property $end startpoint]]
     foreach pin [[$end path] pins] {
         if {[get_full_name $pin] eq $start} break
         if {[$pin is_driver] || [catch {sta::sta_to_db_inst [get_cells -of_objects $pin]} inst]} continue
-        if {[get_property $pin slack_max] >= 25.0} {
+        set setup [get_property $pin slack_max]
+        if {$setup >= 25.0} {
             set choice $pin
+            set cell BUFx2_ASAP7_75t_L
             break
         }
+        if {$setup >= 21.0 && $fallback eq ""} {
+            set fallback [list $pin $inst]
+        }
+    }
+    if {$choice eq "" && $fallback ne ""} {
+        lassign $fallback choice inst
+        set cell BUFx2_ASAP7_75t_SL
     }
     if {$choice eq "" || [dict get $added $name] > 8} {
         lappend passed $name
@@ -202,7 +224,7 @@ for {set round 0} {$repair_hold && $round < 1000} {incr round} {
     while {[$block findInst eco_delay_$mended] ne "NULL" || [$block findNet eco_delay_net_$mended] ne "NULL"} {
         incr mended
     }
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_full_name [get_nets -of_objects $choice]] -load_pins [list [get_full_name $choice]] \
+    insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $choice]] -load_pins [list [get_full_name $choice]] \
         -location [lmap coordinate [$inst getLocation] {ord::dbu_to_microns $coordinate}] \
         -buffer_name eco_delay_$mended -net_name eco_delay_net_$mended
     incr mended

@@ -193,3 +193,36 @@ hold buffer (the base reads 74.0% at the same point). The 6% shorter spine does
 not hold the top's present cell area. Next: take cell area out of the top
 (hold buffers on the winner records and the broadcast, the merge registers)
 before revision B's tree.
+
+top-cts-6: tree wires capped at 60 um (trial, not kept)
+-------------------------------------------------------
+
+``top-route-11`` and ``top-route-12`` left the west input registers
+``u_framing.*_pin`` behind a 135 um stage from an SLVT ``BUFx16f`` that the
+tree builder's own long-wire repair had placed (its default limit is 151 um).
+The stage is mostly wire, so it slows less than cells from FF to SS, and the
+registers came 27 ps late at FF and 10 ps early at SS against the registers'
+mean. A trial ran the clock-tree stage twice from ``top-route-11``'s detailed
+placement in one session (commit dd124aa, four threads each): once as it
+stands and once with the builder's long-wire repair replaced by
+``repair_clock_nets -max_wire_length 60`` with the SLVT cells set aside, so
+that every stage longer than 60 um gets LVT repeaters.
+
+====================================== ============ ============
+clock-tree stage, placement estimate    as it stands 60 um cap
+====================================== ============ ============
+long wires repaired (buffers)           7 (12)       19 (48)
+clk_core latest register before balance 693.0 ps SS  845.1 ps SS
+clk_core mean after balance, FF / SS    386 / 701 ps 435 / 834 ps
+clk_core spread after balance, SS       516-718 ps   629-854 ps
+hold buffers of the stage's repair      6,182        6,421
+setup / hold after the stage (ps)       -31.5 / -9.4 -31.5 / -10.9
+====================================== ============ ============
+
+The repeaters on the long trunk stages made the latest branch 152 ps later at
+SS, and the balance then brought every register up to it: the mean insertion
+rose by 133 ps at SS and 49 ps at FF. A port path carries the 5% derate on the
+whole insertion on both of its sides, so this costs every port register about
+13 ps of setup at SS and 5 ps of hold at FF, which is more than it would return
+to the west input registers. It was not routed. The third ECO stage was given
+a cheaper delay cell for those registers instead (``top-route-13``).
