@@ -44,6 +44,52 @@ for {set round 0} {$round < 2000} {incr round} {
 puts "flavour swaps: $swapped"
 stage_report swapped
 
+# Hold paths short of 2 ps go the other way, SLVT back to LVT on their data cells, one cell
+# at a time, while the cell keeps 3 ps of setup slack. A swap moves a path by 1 to 2 ps at FF,
+# which a delay cell (10 ps at FF, 19 to 22 ps at SS) cannot: top-route-13's west input
+# registers had 19 to 23 ps between their setup slack at SS and their hold slack at FF.
+set restored 0
+set tried {}
+for {set round 0} {$round < 200} {incr round} {
+    # the candidates first, since a swap retimes the design under the paths found
+    set candidates {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 2] {
+        set cells {}
+        foreach pin [[$end path] pins] {
+            if {[catch {
+                set inst [$pin instance]
+                set cell [get_name [$inst liberty_cell]]
+            }]} continue
+            if {![$pin is_driver] || ![string match *_ASAP7_75t_SL $cell] || [string match *DF* $cell] || [string match ICG* $cell]} continue
+            lappend cells $inst
+        }
+        lappend candidates [list [get_property $end endpoint] [get_property $end slack] $cells]
+    }
+    set found 0
+    foreach candidate $candidates {
+        lassign $candidate endpoint before cells
+        foreach inst $cells {
+            set name [get_name $inst]
+            if {$name in $tried} continue
+            lappend tried $name
+            set cell [get_name [$inst liberty_cell]]
+            replace_cell $name [string range $cell 0 end-2]L
+            set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
+            if {[get_property $output slack_max] < 3.0 || [get_property $endpoint slack_min] <= $before} {
+                replace_cell $name $cell
+                continue
+            }
+            incr restored
+            set found 1
+            break
+        }
+        if {$found} break
+    }
+    if {!$found} break
+}
+puts "flavour swaps for hold: $restored"
+stage_report hold_swapped
+
 # Fill without decap: decap cells added after routing can break spacing to the wires.
 filler_placement [concat {*}[lmap flavour {L SL} {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
 check_placement
