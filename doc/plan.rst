@@ -668,6 +668,15 @@ that way (``revb-route-2``), so its flow adds a third pass (``eco_slew``) on the
 second pass's extraction that repairs clock slew and drivers only, since two
 broadcast inverters came out of the second pass's reroute over the slew limit.
 
+The final stage changes no wire. Setup paths short of 3 ps in mode ``func``
+get their slowest LVT cell swapped to SLVT of the same footprint, and then hold
+paths short of 2 ps get SLVT cells on their data path swapped back to LVT, one
+at a time, while the cell keeps 3 ps of setup slack and the endpoint gains.
+Such a swap moves a path by 1 to 2 ps at FF, which no delay cell can, and the
+west input registers need that step: in ``top-route-13`` their window between
+setup slack at SS and hold slack at FF was 19 to 23 ps, and the swaps took the
+flow's hold from -1.8 ps to +2.4 ps.
+
 At the top, the nets that an ECO round changes are estimated from their
 placement with the resistance of M2, the highest of the signal layers, since
 the platform's average left spine nets whose far pins read at least a third

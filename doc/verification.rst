@@ -410,7 +410,8 @@ with margins (50 ps of setup on paths into a slice before hold buffers there
 are kept, 14 ps of hold on paths from a slice), not with a better model; a
 path whose difference exceeds the margin can still fail in flat timing while
 sign-off passes it (``top-route-9``: -1.6 ps at FF in flat timing, +5.8 ps at
-sign-off).
+sign-off; ``top-route-13``: -0.4 ps of hold at SS from ``u_slice2`` into the
+spine, where sign-off reads at least +14.0 ps).
 
 The third ECO stage repairs on estimated wires for the nets that it changes
 (placement, with M2's resistance at every corner), which reads those nets
@@ -423,9 +424,22 @@ With the scan tails, the last flop of each chain through a slice drives a
 more registers are port registers (100 in ``top-route-12``, all within
 21.0 ps of their mean). They enter the ECO rounds' port register groups, and
 ``top-route-11``'s first round made 63 groups against 55 in ``top-route-10``;
-whether these groups moved the clock branches of the west input registers,
-which missed hold in ``top-route-11`` and ``top-route-12``, was not
-established.
+whether these groups moved the clock branches of the west input registers
+was not established.
+
+The west input registers ``u_framing.*_pin`` hang behind a 135 um tree stage
+that is mostly wire, so their clock comes late at FF and early at SS against
+the registers' mean (27 ps and 10 ps in ``top-route-12``). Their paths had only
+19 to 26 ps between the setup slack at SS and the hold slack at FF. The base
+closes them with SLVT delay cells and the final stage's swaps back to LVT
+(``top-route-13``: setup +3.7 ps, hold +2.5 ps at sign-off), which leaves little
+margin either way. Two trials that shortened the tree stage
+(``top-cts-6``, ``top-cts-7``) did not help on the placement estimate, and
+revision B's registers, 10 ps further off, are not closed at all
+(``revb-route-5``). In ``revb-route-5`` a pass that had found no setup
+violation ended its placement at -2.1 ps of setup after adding its delay
+cells; which cell took the slack was not established, and the 21 ps that an
+SLVT delay cell asks for leaves about 2 ps.
 
 On revision B the third stage's incremental routing stops on DRT-1231 (a kept
 pin without an access point in the router's worker) in both passes, on
@@ -437,7 +451,9 @@ No new cell stood within 2 um of the pins that stopped ``revb-route-1``, and the
 cause was not found. The same pin stopped ``revb-route-4``'s first pass, with
 the flop at the same place, (403.542, 15.660) um, in ``revb-route-3`` and
 ``revb-route-4``; ``top-route-11``'s first pass stopped on the scan input of
-``u_subpixel.gradient_step_2[5]``. Every pin that has stopped the router so
+``u_subpixel.gradient_step_2[5]``, which also stopped both passes of
+``top-route-12`` and ``top-route-13`` with the flop at the same place,
+(475.362, 16.740) um. Every pin that has stopped the router so
 far is an input of an ``SDFHx1`` scan flop: ``SI`` of
 ``u_subpixel.curvature_step_3[22]`` (``revb-route-2`` to ``revb-route-4``) and of
 ``u_subpixel.gradient_step_2[5]``, ``D`` of ``u_subpixel.curvature_up_1[16]``

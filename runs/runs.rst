@@ -425,7 +425,47 @@ unless the row says otherwise.
      - 0
      - 0 (router)
      - not measured
+   * - ``top-cts-6``
+     - dd124aa
+     - stereo_engine
+     - trial: clock-tree stage with tree wires capped at 60 um (LVT repeaters), from ``top-route-11``'s placement; not kept
+     - -31.5 (flow, after the stage)
+     - -32.7 (flow)
+     - -10.9 (flow)
+     -
+     -
+     - not measured
+   * - ``top-cts-7``
+     - 0ffbf0a
+     - stereo_engine
+     - trial: LVT repeaters on early branches' stages over 60 um only, from the same placement; not kept
+     - -31.5 (flow, after the stage)
+     - -31.5 (flow)
+     - -11.2 (flow)
+     -
+     -
+     - not measured
+   * - ``top-route-13``
+     - 75cb8e1
+     - stereo_engine
+     - ``top-route-11`` through the second round, then the third stage with SLVT delay cells and the final stage's hold swaps, GDS; full sign-off with ``--record``: SIGNOFF OPEN, only the 'tool:' drop rows open
+     - +3.7
+     - 0.0
+     - +2.5
+     - 0
+     - 0 (router)
+     - 225,887
+   * - ``revb-route-5``
+     - 0ffbf0a
+     - stereo_engine, revision B
+     - ``revb-route-4`` through the second round, third stage's first pass; stopped by hand in its second routing attempt (34 input-register hold endpoints left); no GDS
+     - -2.1 (flow, third stage placed)
+     - -2.1 (flow)
+     - -10.5 (flow, third stage placed)
+     - 0
+     - not reached
+     - not measured
 
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
-``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-5, grt-1, grt-2, revb-cts-1, revb-cts-2), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3, top-route-11, top-route-12 and revb-route-4),
+``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-7, grt-1, grt-2, revb-cts-1, revb-cts-2), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3, top-route-11 to top-route-13, revb-route-4 and revb-route-5),
 ``lanes-1.rst``.

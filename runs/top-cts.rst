@@ -226,3 +226,28 @@ whole insertion on both of its sides, so this costs every port register about
 13 ps of setup at SS and 5 ps of hold at FF, which is more than it would return
 to the west input registers. It was not routed. The third ECO stage was given
 a cheaper delay cell for those registers instead (``top-route-13``).
+
+top-cts-7: repeaters on early branches only (trial, not kept)
+-------------------------------------------------------------
+
+A second trial kept the tree builder's own long-wire repair and gave LVT
+``BUFx8`` repeaters only to tree stages longer than 60 um whose branch, with a
+repeater counted at 20 ps at FF, stays before the balance's FF target, so that
+the latest branch keeps its wire. It ran from the same placement beside a
+run of the stage as it stands (one thread each, a scratch copy of the scripts
+at commit 0ffbf0a). Figures on the placement estimate after the stage:
+
+====================================== ============ ============
+clock-tree stage, placement estimate    as it stands repeaters
+====================================== ============ ============
+repeaters (tree stages)                 none         45 (43)
+clk_core mean after balance, FF / SS    386 / 701 ps 383 / 709 ps
+west input registers against the mean   +11 / -29 ps +3 / -29 ps
+(FF / SS)
+====================================== ============ ============
+
+The mean insertion stays, and the west input registers come 8 ps closer to the
+mean at FF, but they stay 29 ps early at SS, and on ``top-route-12``'s routed
+clock they were 27 ps late at FF and 10 ps early at SS, so the estimate here
+does not carry over to the routed tree by more than the gain. It was not routed
+and not kept.
