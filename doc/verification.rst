@@ -433,8 +433,9 @@ the registers' mean (27 ps and 10 ps in ``top-route-12``). Their paths had only
 19 to 26 ps between the setup slack at SS and the hold slack at FF. The base
 closes them with SLVT delay cells and the final stage's swaps back to LVT
 (``top-route-13``: setup +3.7 ps, hold +2.5 ps at sign-off), which leaves little
-margin either way. Two trials that shortened the tree stage
-(``top-cts-6``, ``top-cts-7``) did not help on the placement estimate, and
+margin either way. Five trials at the clock-tree stage (``top-cts-6``,
+``top-cts-7``, ``revb-cts-3``) did not narrow the gap on the placement
+estimate, which reads it at about half of the routed gap, and
 revision B's registers, 10 ps further off, are not closed at all
 (``revb-route-5``). In ``revb-route-5`` a pass that had found no setup
 violation ended its placement at -2.1 ps of setup after adding its delay

@@ -465,7 +465,17 @@ unless the row says otherwise.
      - 0
      - not reached
      - not measured
+   * - ``revb-cts-3``
+     - b410575
+     - stereo_engine, revision B
+     - trials: clock-tree stage with LVT long-wire repair, with repeaters, and with spread delay cells, from ``revb-route-4``'s placement; not kept
+     - -92.0 to -130.2 (flow, after the stage; -126.2 as it stands)
+     - not compared
+     - -6.1 to 0.0 (flow)
+     -
+     -
+     - not measured
 
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
-``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-7, grt-1, grt-2, revb-cts-1, revb-cts-2), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3, top-route-11 to top-route-13, revb-route-4 and revb-route-5),
+``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-7, grt-1, grt-2, revb-cts-1 to revb-cts-3), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3, top-route-11 to top-route-13, revb-route-4 and revb-route-5),
 ``lanes-1.rst``.

@@ -251,3 +251,29 @@ mean at FF, but they stay 29 ps early at SS, and on ``top-route-12``'s routed
 clock they were 27 ps late at FF and 10 ps early at SS, so the estimate here
 does not carry over to the routed tree by more than the gain. It was not routed
 and not kept.
+
+revb-cts-3: revision B's tree, three trials (not kept)
+------------------------------------------------------
+
+Revision B's west input registers came 42 ps late at FF and 7 ps early at SS
+against the registers' mean once routed (``revb-route-5``). Three changes to
+the clock-tree stage ran from ``revb-route-4``'s detailed placement beside
+the stage as it stands (one thread each, scratch copies of the scripts at
+commit b410575): the tree builder's long-wire repair with the SLVT cells set
+aside (LVT repeaters), the same with the repeaters of ``top-cts-7``, and the
+balance's delay cells spread along a feed wire longer than 40 um instead of
+standing at its end. Figures on the placement estimate after the stage:
+
+=============================== ========= ========= ========== ==========
+clock-tree stage, revision B    as it is  LVT       LVT and    delay cells
+                                          repair    repeaters  spread
+=============================== ========= ========= ========== ==========
+clk_core mean, FF / SS (ps)     389 / 712 404 / 743 406 / 756  409 / 778
+west input registers, FF / SS   +10 / -12 +16 / 0   +4 / -20   0 / -25
+hold buffers of the repair      6,555     7,549     6,819      9,104
+=============================== ========= ========= ========== ==========
+
+None narrows the gap between the registers' FF and SS offsets (22 ps as it
+stands, 16 to 25 ps in the trials), and each raises the mean insertion. The
+estimate also reads the gap about half of what the routed clock shows, so the
+next change must be judged on extracted parasitics, in the ECO rounds.
