@@ -37,7 +37,7 @@ else
 BUILD := build/stereo_engine$(if $(filter revb,$(VARIANT)),-revb)
 FLOORPLAN_SCRIPT := flow/engine_floorplan.tcl
 CTS_SCRIPTS := flow/engine_cts.tcl flow/clock_balance.tcl flow/clock_report.tcl
-ECO_SCRIPTS := flow/eco.tcl flow/clock_balance.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/clock_balance.tcl flow/gate_feeds.tcl
 # Revision B's passes stop on DRT-1231 and route every net again, so their last repairs
 # land on wires that they have not seen; a slew-only pass on the second pass's extraction
 # follows (revb-route-2 left two broadcast inverters at 340 and 323 ps at SS).
@@ -183,7 +183,7 @@ $(BUILD)/eco.odb: $(BUILD)/hash/eco
 
 # a second round on the extraction of the first round's routed result, since the first
 # round's clock edits leave the nets that they touch without parasitics
-$(BUILD)/hash/eco_hold: $(BUILD)/eco.odb flow/eco_hold.tcl flow/clock_balance.tcl $(COMMON) $(BLOCK_LIBS) FORCE
+$(BUILD)/hash/eco_hold: $(BUILD)/eco.odb flow/eco_hold.tcl flow/clock_balance.tcl flow/gate_feeds.tcl $(COMMON) $(BLOCK_LIBS) FORCE
 	$(call hash,$(MAX_UTILIZATION) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(BUILD)/eco_hold.odb: $(BUILD)/hash/eco_hold

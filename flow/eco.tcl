@@ -55,12 +55,14 @@ proc clock_root {net} {
 }
 
 source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/gate_feeds.tcl
 set registers [clock_balance::port_registers]
 
 if {[llength [string trim $::env(BLOCKS)]]} {
     # A level with slices balances its tree again here, on the extracted parasitics: the
-    # slices against its registers' mean, the port registers against their clock's mean,
-    # and leaves that give more than 55 ps of slew at SS (sign-off allows 60 at TT) are split.
+    # slices against its registers' mean, clock gates of port registers behind long wires
+    # through chains of repeaters, the port registers against their clock's mean, and leaves
+    # that give more than 55 ps of slew at SS (sign-off allows 60 at TT) are split.
     set clock_balance::parasitics spef
     set slices {}
     foreach inst [$block getInsts] {
@@ -73,6 +75,7 @@ if {[llength [string trim $::env(BLOCKS)]]} {
     set clock_balance::slow_slice_offset [clock_balance::slice_insertion [lindex $slices 0] slow]
     clock_balance::match_slices clk_core $slices
     foreach clock {clk_core cfg_clk} {
+        clock_balance::gate_feeds $clock [dict values $registers] 20.0
         clock_balance::port_groups $clock [dict values $registers] 20.0
         clock_balance::split_leaves $clock 55.0
     }

@@ -40,12 +40,15 @@ global_route -start_incremental
 # At a level with slices, port registers that the first round's reroute left more than 20 ps
 # off their clock's mean are grouped again (top-route-6 left the west input registers 37 to
 # 43 ps late at FF, where they missed hold), and leaves whose registers still see more than
-# 55 ps of clock slew at SS are split.
+# 55 ps of clock slew at SS are split. A port registers' clock gate is fed again here only
+# where no delay cells ahead of it would do, so that the first round's chains stay.
 if {[llength [string trim $::env(BLOCKS)]]} {
     source $::env(FLOW_DIR)/clock_balance.tcl
+    source $::env(FLOW_DIR)/gate_feeds.tcl
     set clock_balance::parasitics spef
     set registers [clock_balance::port_registers]
     foreach clock {clk_core cfg_clk} {
+        clock_balance::gate_feeds $clock [dict values $registers] 20.0 0
         clock_balance::port_groups $clock [dict values $registers] 20.0
         clock_balance::split_leaves $clock 55.0
     }
