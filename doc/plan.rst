@@ -603,6 +603,27 @@ at the registers and 151 ps of hold to repair. A leaf whose registers see more t
 55 ps of clock slew at SS is split in two along its longer side. Every decision
 is taken on the extracted timing before any edit.
 
+Before the port registers are grouped, a clock gate whose registers are all
+port registers is fed again through a chain of repeaters
+(``flow/gate_feeds.tcl``) when a stage of its branch is longer than 90 um, or
+when no count of delay cells ahead of it would bring its registers within 20 ps
+of the mean at both corners. The chain is of ``BUFx8`` (LVT) repeaters at most
+45 um apart along an L that keeps off the slices, from the feed up the gate's
+branch that, with up to eight delay cells, brings the registers within 10 ps of
+the mean at FF and SS and leaves the fewest long stages above it. A repeater
+driving 45 um of clock wire takes about 12.6 ps at FF and 24.1 ps at SS on the
+placement estimate, close to the tree's own FF to SS ratio. Gates with the same
+feed and delay within 30 um of one another share a chain. The reason is revision
+B's west input registers: their gate hung 221 um of wire behind two SLVT
+``BUFx16f`` stages of the tree builder's long-wire repair. Such stages are
+mostly wire, barely slow from FF to SS, and moved by up to 14 ps at FF with
+each reroute, so the registers went from 2 ps early at FF and 30 ps early at SS
+against the mean after detailed routing to 26 ps late at FF after the second
+round (``revb-route-4``), and missed hold by up to 20 ps. A delay cell slows
+twice as much at SS as at FF and can't correct both. The second round feeds a
+gate again only where no delay cells would do, so that the first round's chains
+stay.
+
 The nets that these edits touch, and those of the buffers that the repairs add,
 lose their extracted parasitics, so the first round repairs hold and slew on
 them with no wires. At both levels a second ECO round (``flow/eco_hold.tcl``)
