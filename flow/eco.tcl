@@ -75,8 +75,8 @@ if {[llength [string trim $::env(BLOCKS)]]} {
     set clock_balance::slow_slice_offset [clock_balance::slice_insertion [lindex $slices 0] slow]
     clock_balance::match_slices clk_core $slices
     foreach clock {clk_core cfg_clk} {
-        clock_balance::gate_feeds $clock [dict values $registers] 20.0
-        clock_balance::port_groups $clock [dict values $registers] 20.0
+        set fed [clock_balance::gate_feeds $clock [dict values $registers] 20.0]
+        clock_balance::port_groups $clock [lmap inst [dict values $registers] {expr {$inst in $fed ? [continue] : $inst}}] 20.0
         clock_balance::split_leaves $clock 55.0
     }
     # port delays count from the mean arrival of the tree as it now stands

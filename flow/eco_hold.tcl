@@ -48,8 +48,8 @@ if {[llength [string trim $::env(BLOCKS)]]} {
     set clock_balance::parasitics spef
     set registers [clock_balance::port_registers]
     foreach clock {clk_core cfg_clk} {
-        clock_balance::gate_feeds $clock [dict values $registers] 20.0 0
-        clock_balance::port_groups $clock [dict values $registers] 20.0
+        set fed [clock_balance::gate_feeds $clock [dict values $registers] 20.0 0]
+        clock_balance::port_groups $clock [lmap inst [dict values $registers] {expr {$inst in $fed ? [continue] : $inst}}] 20.0
         clock_balance::split_leaves $clock 55.0
     }
     read_sdc $::env(FLOW_SDC)

@@ -14,11 +14,45 @@ namespace eval clock_balance {
     # brings them closest to the mean at both corners, so that its feed is mostly cell delay.
     variable repeat_um 45.0
     variable repeat_master BUFx8_ASAP7_75t_L
-    # A repeater's delay driving repeat_um of clock wire and the next repeater, at FF and SS, on
-    # the placement estimate: the mean of two stages of a trial chain of four fed from the port
-    # on revision B's routed tree (revb-route-4); a trial inside the round would leave the feed's
-    # net on estimated wires. The chain's delay cells are counted from these figures.
-    variable repeat_step {12.6 24.1}
+    # A repeater's delay driving up to repeat_um of clock wire and the next repeater, at FF and
+    # SS, on extracted parasitics: the mean of 52 chain stages on the extraction of the first
+    # round's routed result in top-route-14 and revb-route-6 (18.6 and 19.7 ps at FF, 34.2 and
+    # 36.0 at SS). The placement estimate reads 12.6 and 24.1 ps (a trial chain on revision B's
+    # routed tree), since it sees no coupling; a first round planned on it brought the gates'
+    # registers 40 ps late at FF and 80 ps late at SS. Where the tree already has chains, the
+    # median of their stages on the extraction is taken instead (repeat_step_now).
+    variable repeat_step {19.0 35.0}
+
+    proc repeat_step_now {} {
+        variable repeat_step
+        variable parasitics
+        if {$parasitics ne "spef"} {
+            return $repeat_step
+        }
+        set fast {}
+        set slow {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match gate_feed_* [$inst getName]]} continue
+            set output [clock_output $inst]
+            if {$output eq "NULL"} continue
+            set loads {}
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+            if {[llength $loads] != 1 || ![string match gate_feed_* [[[lindex $loads 0] getInst] getName]]} continue
+            lassign [arrivals [$inst findITerm A]] fast_in slow_in
+            lassign [arrivals [lindex $loads 0]] fast_out slow_out
+            lappend fast [expr {$fast_out - $fast_in}]
+            lappend slow [expr {$slow_out - $slow_in}]
+        }
+        if {[llength $fast] < 5} {
+            return $repeat_step
+        }
+        set middle [expr {[llength $fast] / 2}]
+        return [list [lindex [lsort -real $fast] $middle] [lindex [lsort -real $slow] $middle]]
+    }
 
     # the clock pins of the registers and slices below a tree net
     proc sinks_below {net} {
@@ -148,6 +182,8 @@ namespace eval clock_balance {
     # that a chain brings within half the tolerance, the one that leaves the fewest long stages
     # above it is taken, and of those the nearest.
     # Without long_stages only the second rule applies, so that a later round leaves a chain alone.
+    # Returns the registers below the gates that it fed: their arrivals now rest on the new
+    # nets' estimates, so the port register groups that follow leave them alone.
     variable long_um 90.0
     proc gate_feeds {clock registers tolerance {long_stages 1}} {
         variable repeat_um
@@ -162,9 +198,10 @@ namespace eval clock_balance {
         }
         lassign [register_means $clock] mean_fast mean_slow
         lassign [measure_step] step slow_step
-        lassign $repeat_step repeat_fast repeat_slow
+        lassign [repeat_step_now] repeat_fast repeat_slow
         set boxes [block_boxes]
         set plans {}
+        set fed {}
         foreach net [tree_nets $clock] {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
@@ -252,6 +289,9 @@ namespace eval clock_balance {
                 }
                 lassign $choice driver delays points miss above
                 lappend plans [list $iterm $driver $delays $points]
+                foreach pin $pins {
+                    lappend fed [$pin getInst]
+                }
                 puts [format "%s gate %s: %d port registers at %+.1f ps at SS and %+.1f at FF from the mean, %d long stages; now from %s through %d repeaters and %d delay cells, about %.1f ps off, %d long stages left" \
                     $clock [$gate getName] [llength $pins] $off_slow $off_fast $long [$driver getName] [llength $points] $delays $miss $above]
             }
@@ -287,7 +327,8 @@ namespace eval clock_balance {
             remove_idle $old
         }
         dict unset tree_cache $clock
-        puts "$clock: [llength $plans] clock gates fed again through $chains chains of repeaters"
-        return [llength $plans]
+        puts [format "%s: %d clock gates fed again through %d chains of repeaters, %.1f ps a repeater at FF and %.1f at SS" \
+            $clock [llength $plans] $chains $repeat_fast $repeat_slow]
+        return $fed
     }
 }
