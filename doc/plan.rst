@@ -611,9 +611,15 @@ of the mean at both corners. The chain is of ``BUFx8`` (LVT) repeaters at most
 45 um apart along an L that keeps off the slices, from the feed up the gate's
 branch that, with up to eight delay cells, brings the registers within 10 ps of
 the mean at FF and SS and leaves the fewest long stages above it. A repeater
-driving 45 um of clock wire takes about 12.6 ps at FF and 24.1 ps at SS on the
-placement estimate, close to the tree's own FF to SS ratio. Gates with the same
-feed and delay within 30 um of one another share a chain. The reason is revision
+stage is counted at 19.0 ps at FF and 35.0 ps at SS, the mean of the first
+chains' stages on extracted parasitics (``top-route-14``, ``revb-route-6``), or
+at the median of the tree's chain stages on the extraction where it has some;
+the placement estimate reads 12.6 and 24.1 ps, since it sees no coupling, and
+chains planned on it came out 40 ps late at FF and 80 ps late at SS. The stage
+slows from FF to SS by 1.83 times, as the tree's mean does (1.88). Gates with
+the same feed and delay within 30 um of one another share a chain, and the port
+register groups of the same round leave the fed gates' registers alone, since
+they see the new nets only on their estimates. The reason is revision
 B's west input registers: their gate hung 221 um of wire behind two SLVT
 ``BUFx16f`` stages of the tree builder's long-wire repair. Such stages are
 mostly wire, barely slow from FF to SS, and moved by up to 14 ps at FF with

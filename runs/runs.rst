@@ -475,7 +475,27 @@ unless the row says otherwise.
      -
      -
      - not measured
+   * - ``top-route-14``
+     - 6025fb6
+     - stereo_engine
+     - ``top-route-11``'s detailed routing, first ECO round with gate feeds planned on the estimate; stopped by hand in the second round (fed gates' registers 40 ps late at FF, 79 ps at SS); no GDS
+     - +2.5 (flow, second round before repair)
+     - not compared
+     - -64.8 (flow, second round before repair)
+     - not read
+     - not reached
+     - not measured
+   * - ``revb-route-6``
+     - 6025fb6
+     - stereo_engine, revision B
+     - ``revb-route-4``'s detailed routing, first ECO round with gate feeds planned on the estimate; stopped by hand in the second round (west input registers 44 ps late at FF, 79 ps at SS); no GDS
+     - +15.5 (flow, second round before repair)
+     - not compared
+     - -75.2 (flow, second round before repair)
+     - not read
+     - not reached
+     - not measured
 
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
-``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-7, grt-1, grt-2, revb-cts-1 to revb-cts-3), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3, top-route-11 to top-route-13, revb-route-4 and revb-route-5),
+``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-7, grt-1, grt-2, revb-cts-1 to revb-cts-3), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3, top-route-11 to top-route-14, revb-route-4 to revb-route-6),
 ``lanes-1.rst``.
