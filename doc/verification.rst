@@ -442,6 +442,21 @@ violation ended its placement at -2.1 ps of setup after adding its delay
 cells; which cell took the slack was not established, and the 21 ps that an
 SLVT delay cell asks for leaves about 2 ps.
 
+The ECO rounds' gate feeds (``flow/gate_feeds.tcl``) plan every chain at one
+figure a repeater stage (19.0 ps at FF, 35.0 ps at SS in the first round, the
+median of the tree's chain stages on the extraction in the second). The stages
+differ by place: on ``revb-route-7``'s first-round extraction the west input
+registers' chain along the congested south strip took 22 to 28 ps at FF and 41
+to 48 ps at SS a stage, and the feed's own net gave 3.7 ps more to the chain's
+first repeater, which the plan leaves out. Those registers came out 25.5 ps
+late at FF and 34.6 ps late at SS, where the plan had said 6 ps, and the second
+round, planning on the median, built the same chain again. On the base the same
+gate came out 19.0 ps late at FF and 33.4 ps at SS. Both rounds' figures for
+the nets that they add rest on the placement estimate until the next round's
+extraction. In a round, a later clock's call measures the chains of an earlier
+clock's call in the same round on their estimates; ``cfg_clk`` had no gate to
+feed in these runs, so no chain was planned on such a figure.
+
 On revision B the third stage's incremental routing stops on DRT-1231 (a kept
 pin without an access point in the router's worker) in both passes, on
 ``u_subpixel.curvature_step_3[22]``'s scan input in ``revb-route-2``, and the

@@ -118,13 +118,16 @@ set repair_hold [expr {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD)}]
 # came to this stage at -8.4 ps at SS: a merge-tree select net of 84 loads, routed again in
 # that round, took 185 ps to its farthest load. The hold repair below then starts from the
 # setup slack that this leaves.
-# Delay cells stay out of it: their hold would have to be mended again below.
+# Delay cells stay out of it: their hold would have to be mended again below. It removes no
+# buffer: in top-route-15's second pass the buffer removal move crashed the repair (signal 11
+# in the resizer's slew estimate after a removal, Resizer::stitchTrees), at -8.8 ps on
+# u_merge.tree1[3].best[67].
 if {$repair_hold} {
     set delay_cells [get_cells -quiet -regexp {hold[0-9]+|hold_delay_[0-9]+|eco_delay_[0-9]+}]
     if {[llength $delay_cells]} {
         set_dont_touch $delay_cells
     }
-    repair_timing -setup -setup_margin 5 -max_utilization $::env(MAX_UTILIZATION)
+    repair_timing -setup -setup_margin 5 -skip_buffer_removal -max_utilization $::env(MAX_UTILIZATION)
     if {[llength $delay_cells]} {
         unset_dont_touch $delay_cells
     }
