@@ -495,7 +495,27 @@ unless the row says otherwise.
      - not read
      - not reached
      - not measured
+   * - ``revb-route-7``
+     - 3da3226
+     - stereo_engine, revision B
+     - ``revb-route-4``'s detailed routing, both ECO rounds with gate feeds at the extracted repeater figure, the third stage's three passes, GDS; full sign-off with ``--record``: SIGNOFF OPEN, only the 'tool:' drop rows open
+     - +16.1
+     - 0.0
+     - +5.6
+     - not read
+     - 0 (router)
+     - 212,334 (702.162 x 302.40 die)
+   * - ``top-route-15``
+     - 3da3226, then e9b8849
+     - stereo_engine
+     - ``top-route-11``'s detailed routing, both ECO rounds with gate feeds, third stage's first pass (3da3226); its second pass crashed in setup repair and ran again with e9b8849's flow, then the final stage and GDS
+     - +5.3 (flow)
+     - 0.0 (flow)
+     - +2.6 (flow)
+     - not read
+     - not read
+     - not measured
 
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
-``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-7, grt-1, grt-2, revb-cts-1 to revb-cts-3), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3, top-route-11 to top-route-14, revb-route-4 to revb-route-6),
+``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-7, grt-1, grt-2, revb-cts-1 to revb-cts-3), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3, top-route-11 to top-route-15, revb-route-4 to revb-route-7),
 ``lanes-1.rst``.

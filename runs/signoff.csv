@@ -18,19 +18,19 @@ stereo_engine,wire_length_um,377907
 stereo_engine-revb,bench_cycles,15466
 stereo_engine-revb,bench_latency_cycles,32
 stereo_engine-revb,bench_mpx_per_s,530.2
-stereo_engine-revb,cell_area_um2,4984.64
+stereo_engine-revb,cell_area_um2,5055.21
 stereo_engine-revb,core_area_um2,211575
 stereo_engine-revb,die_area_um2,212334
 stereo_engine-revb,excepted_endpoints,2694
 stereo_engine-revb,exceptions,19
-stereo_engine-revb,hold_slack_ns,0.007739
+stereo_engine-revb,hold_slack_ns,0.005605
 stereo_engine-revb,max_delays_ns,14.715
 stereo_engine-revb,period_ns,0.943
-stereo_engine-revb,power_mw,337.524
-stereo_engine-revb,setup_slack_ns,0.010886
+stereo_engine-revb,power_mw,337.886
+stereo_engine-revb,setup_slack_ns,0.016134
 stereo_engine-revb,synth_cells,28286
 stereo_engine-revb,timed_endpoints,19940
-stereo_engine-revb,wire_length_um,371906
+stereo_engine-revb,wire_length_um,377782
 stereo_slice,bench_cycles,15466
 stereo_slice,bench_latency_cycles,32
 stereo_slice,bench_mpx_per_s,530.2
