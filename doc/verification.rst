@@ -427,20 +427,24 @@ more registers are port registers (100 in ``top-route-12``, all within
 whether these groups moved the clock branches of the west input registers
 was not established.
 
-The west input registers ``u_framing.*_pin`` hang behind a 135 um tree stage
-that is mostly wire, so their clock comes late at FF and early at SS against
+The west input registers ``u_framing.*_pin`` hung behind a 135 um tree stage
+that is mostly wire, so their clock came late at FF and early at SS against
 the registers' mean (27 ps and 10 ps in ``top-route-12``). Their paths had only
-19 to 26 ps between the setup slack at SS and the hold slack at FF. The base
-closes them with SLVT delay cells and the final stage's swaps back to LVT
-(``top-route-13``: setup +3.7 ps, hold +2.5 ps at sign-off), which leaves little
-margin either way. Five trials at the clock-tree stage (``top-cts-6``,
-``top-cts-7``, ``revb-cts-3``) did not narrow the gap on the placement
-estimate, which reads it at about half of the routed gap, and
-revision B's registers, 10 ps further off, are not closed at all
-(``revb-route-5``). In ``revb-route-5`` a pass that had found no setup
-violation ended its placement at -2.1 ps of setup after adding its delay
-cells; which cell took the slack was not established, and the 21 ps that an
-SLVT delay cell asks for leaves about 2 ps.
+19 to 26 ps between the setup slack at SS and the hold slack at FF, and the
+base closed them with SLVT delay cells and the final stage's swaps back to LVT
+(``top-route-13``: setup +3.7 ps, hold +2.5 ps at sign-off). Five trials at the
+clock-tree stage (``top-cts-6``, ``top-cts-7``, ``revb-cts-3``) did not narrow
+the gap on the placement estimate, and revision B's registers, 10 ps further
+off, were not closed (``revb-route-5``). Since commit 3da3226 the ECO rounds
+feed their gate through a chain of repeaters, whose delay slows from FF to SS
+as the tree's mean does; ``revb-route-7``'s third stage left none of them short
+of hold and its sign-off reads setup +16.1 ps and hold +5.6 ps. The registers
+still come 14 to 18 ps late at FF and 20 to 30 ps late at SS against the mean
+(second round's extraction), which the delay cells on their data paths pay for,
+and the gate feeds touched ten gates on the base, seven on revision B, of which
+only the west input registers' had failed before. In ``revb-route-5`` a pass
+that had found no setup violation ended its placement at -2.1 ps of setup
+after adding its delay cells; which cell took the slack was not established.
 
 The ECO rounds' gate feeds (``flow/gate_feeds.tcl``) plan every chain at one
 figure a repeater stage (19.0 ps at FF, 35.0 ps at SS in the first round, the
@@ -474,6 +478,9 @@ far is an input of an ``SDFHx1`` scan flop: ``SI`` of
 ``u_subpixel.curvature_step_3[22]`` (``revb-route-2`` to ``revb-route-4``) and of
 ``u_subpixel.gradient_step_2[5]``, ``D`` of ``u_subpixel.curvature_up_1[16]``
 (``revb-route-1`` and ``revb-route-3``) and ``SE`` of ``u_status.column_count[28]``.
+None of the five third-stage passes of ``top-route-15`` and ``revb-route-7``,
+whose ECO rounds placed the gate feeds' repeaters and other delay cells, stopped
+on it; the cause is still not known.
 
 Not run yet
 -----------
