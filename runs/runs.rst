@@ -515,7 +515,17 @@ unless the row says otherwise.
      - not read
      - not read
      - not measured
+   * - ``clean-2`` (slice)
+     - 456eed3
+     - stereo_slice
+     - make's steps from a clean checkout: synthesis to views, full sign-off (PASS); same figures as ``slice-route-4``
+     - +3.1
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 20,232 (75.384 x 268.38 die)
 
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
-``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-7, grt-1, grt-2, revb-cts-1 to revb-cts-3), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3, top-route-11 to top-route-15, revb-route-4 to revb-route-7),
+``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-7, grt-1, grt-2, revb-cts-1 to revb-cts-3), ``clean-2.rst``, ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3, top-route-11 to top-route-15, revb-route-4 to revb-route-7),
 ``lanes-1.rst``.
