@@ -39,3 +39,43 @@ Both tops ran from synthesis at seven threads each
 as ``top-route-11`` at global route (setup +5.0 ps, hold -49.6 ps after
 repair). Revision B read setup -20.8 ps and hold +15.0 ps there, against
 -11.2 and +8.8 ps in ``revb-route-4``.
+
+Detailed routing took 61 minutes on the base and 59 on revision B, each with
+no violation left. The base's first ECO round fed 10 clock gates through 8
+chains of repeaters, as ``top-route-15``'s did, and revision B's fed 13 gates
+through 8 chains (``revb-route-7``: 7 through 5). Flow figures (ps, setup at
+SS, hold at FF):
+
+====================== ===================== =====================
+stage                  base                  revision B
+====================== ===================== =====================
+before the first round setup +3.8, hold -61.9 setup -12.4, hold +5.0
+before the second      setup -8.0, hold -75.2 setup -31.5, hold -18.3
+before the third stage (not reached)         setup -16.8, hold +0.2
+third stage, placed    (not reached)         setup -16.8, hold +6.0
+====================== ===================== =====================
+
+Revision B's -16.8 ps is the ``pix_ready`` output path, which the third
+stage's setup repair could not mend (``RSZ-0075 makeBufferedNet failed`` on
+its buffers). Global placement put the ``ready`` register of
+``u_framing``, which drives the port through one AND gate, in the channel
+between ``u_slice3`` and ``u_slice4`` at (345.9, 183.3) um, about 500 um of
+wire from its pin at (0.0, 27.3) um, so that four long-wire buffers take
+257 ps of the path's 302 ps (a diagnostic script on the ``eco_hold``
+database)::
+
+    u_framing.ready$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)   69.3  667.7 v
+    place4139/Y (BUFx10_ASAP7_75t_SL)                    31.8  699.8 v
+    wire4410/Y (BUFx16f_ASAP7_75t_SL)                    28.7  740.6 v
+    place4136/Y (BUFx12f_ASAP7_75t_SL)                   37.7  817.8 v
+    rebuffer4430/Y (BUFx12f_ASAP7_75t_SL)                29.8  868.8 v
+    _28085_/Y (AOI21x1_ASAP7_75t_SL)                     18.7  894.2 ^
+    output4272/Y (BUFx12_ASAP7_75t_SL)                   29.0  923.5 ^
+    pix_ready (out)                                             924.5
+    slack (VIOLATED)                                           -16.8
+
+The base's register stands at (202.0, 28.4) um, along the south strip, and its
+path was not among the misses. Global placement has no rule that holds a port
+register near its pin, so such a register goes where its input cone pulls it
+(the slot counter and ``run``); only timing-driven weights keep it near, and
+they did not in this placement.
