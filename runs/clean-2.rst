@@ -79,3 +79,22 @@ path was not among the misses. Global placement has no rule that holds a port
 register near its pin, so such a register goes where its input cone pulls it
 (the slot counter and ``run``); only timing-driven weights keep it near, and
 they did not in this placement.
+
+A placement rule was tried on revision B's scan database (four threads, a
+separate build folder, not committed): after global placement, the registers
+and gates up to two gates behind each output port that missed setup on the
+placement estimate were moved to the pin. On that estimate ``pix_ready`` read
+-256.3 ps and ``res_valid`` -27.8 ps; ``u_framing.ready`` was 501.8 um from its
+pin and ``u_result.valid`` 329.8 um from its own. The walk back from the port
+passed through buffers that timing-driven placement had already put on
+shared nets (the ``rst_core_n`` broadcast ``wire484`` and ``wire485``, and a
+chain of ten ``place`` buffers on ``res_valid``'s side, one of them 719.6 um
+away), so it moved cells that serve other loads, and it stopped on a cell
+that the floorplan had made FIRM::
+
+    [ERROR ODB-0359] Attempt to change the origin of FIRM instance _47485_
+
+The rule needs to move only the registers and the cells whose every load
+lies on the port's path, to take out the path's buffers so that the later
+repair buffers the new wires again, and to leave FIRM cells alone. It was
+not run again in this session.
