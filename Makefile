@@ -31,6 +31,7 @@ SIGNAL_LAYERS := M2-M5
 CLOCK_LAYERS := M4-M5
 SCAN_CHAINS := clk_core 4
 UTILIZATION_RANGE := 53 70
+PORT_REGISTER_UM :=
 BLOCKS :=
 BLOCK_DIR :=
 else
@@ -48,6 +49,7 @@ SIGNAL_LAYERS := M2-M7
 CLOCK_LAYERS := M4-M7
 SCAN_CHAINS := clk_core 2 cfg_clk 1
 UTILIZATION_RANGE := 70 85
+PORT_REGISTER_UM := 40
 BLOCKS := stereo_slice
 BLOCK_DIR := build/stereo_slice
 endif
@@ -76,7 +78,7 @@ export FLOW_DIR := flow
 export DESIGN := $(LEVEL)
 export OUT := $(BUILD)
 export PLATFORM_DIR THREADS VARIANT SOURCES INCLUDES PERIOD_PS SYNTH_VT SYNC_MODULES BLOCKS BLOCK_LEF BLOCK_VIEWS BLOCK_INSERTION BLOCK_CHAINS
-export FLOW_SDC UTILIZATION UTILIZATION_RANGE PLACE_DENSITY MAX_UTILIZATION SLVT_SHARE CHAIN_LIMIT
+export FLOW_SDC UTILIZATION UTILIZATION_RANGE PLACE_DENSITY PORT_REGISTER_UM MAX_UTILIZATION SLVT_SHARE CHAIN_LIMIT
 export SIGNAL_LAYERS CLOCK_LAYERS SCAN_CHAINS CHECK_STAGE
 
 COMMON := flow/asap7.tcl flow/open.tcl $(FLOW_SDC)
@@ -141,7 +143,7 @@ $(BUILD)/scan.odb: $(BUILD)/hash/scan
 
 # global placement, chains, port buffers and electrical repair
 $(BUILD)/hash/global_place: $(BUILD)/scan.odb flow/place.tcl flow/scan_stitch.tcl $(COMMON) $(BLOCK_LIBS) $(BLOCK_CHAIN_REPORTS) FORCE
-	$(call hash,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(SCAN_CHAINS))
+	$(call hash,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(SCAN_CHAINS) $(PORT_REGISTER_UM))
 
 $(BUILD)/global_place.odb: $(BUILD)/hash/global_place
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/global_place.log > /dev/null

@@ -499,6 +499,17 @@ local wire, and the wire across gets the remaining 20%, so the slice's port
 budgets are 566 ps against the mean clock arrival in ``func`` and 6 ns in
 ``shift``.
 
+Global placement puts a register where its input cone pulls it, so a top
+output register can end up hundreds of microns from its pin. After global
+placement the top takes each output port that misses setup on the placement
+estimate, moves the register and gates of each such path that starts at a
+register to the pin where they stand more than 40 um from it, and takes the
+path's buffers out, so that the repair that follows buffers the new wires.
+Paths from input ports, such as the reset's assertion path, run through
+shared broadcast buffers and are left alone. The rectifier's ``pix_ready``
+leaves 302 ps for its path, which 500 um of buffered wire does not fit. The
+slice keeps its signed-off placement and has no such step.
+
 Power
 -----
 

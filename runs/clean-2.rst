@@ -94,7 +94,23 @@ that the floorplan had made FIRM::
 
     [ERROR ODB-0359] Attempt to change the origin of FIRM instance _47485_
 
-The rule needs to move only the registers and the cells whose every load
-lies on the port's path, to take out the path's buffers so that the later
-repair buffers the new wires again, and to leave FIRM cells alone. It was
-not run again in this session.
+The rule then took each failing path from ``find_timing_paths`` and skipped
+paths that start at an input port. OpenROAD's ``remove_buffers`` given the
+path's six buffers removed every buffer of the design (``RSZ-0026 Removed
+6045 buffers``), so the rule now hands a buffer's loads over to its input
+net itself. That version (commit that follows this record, four threads, on
+clean-2's revision B scan database) moved only the ready register::
+
+    pix_ready: u_framing.ready$_SDFF_PN0_ moved 501.8 um to its pin (-256.3 ps)
+    port paths: 6 buffers taken out
+
+=========================== ================== ==================
+detailed placement          clean-2 rev. B     with the rule
+=========================== ================== ==================
+setup before repair (SS)    -258.8 ps          -61.5 ps
+setup after repair (SS)     -173.1 ps          +1.0 ps
+worst endpoint after repair ``pix_ready``      met
+hold (FF, ideal clock)      not compared       -33.9 ps
+=========================== ================== ==================
+
+The rule was judged at placement only; neither top has been routed with it.
