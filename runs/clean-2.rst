@@ -98,7 +98,7 @@ The rule then took each failing path from ``find_timing_paths`` and skipped
 paths that start at an input port. OpenROAD's ``remove_buffers`` given the
 path's six buffers removed every buffer of the design (``RSZ-0026 Removed
 6045 buffers``), so the rule now hands a buffer's loads over to its input
-net itself. That version (commit that follows this record, four threads, on
+net itself. That version (the flow committed with this paragraph, four threads, on
 clean-2's revision B scan database) moved only the ready register::
 
     pix_ready: u_framing.ready$_SDFF_PN0_ moved 501.8 um to its pin (-256.3 ps)
