@@ -53,7 +53,13 @@ before the first round setup +3.8, hold -61.9 setup -12.4, hold +5.0
 before the second      setup -8.0, hold -75.2 setup -31.5, hold -18.3
 before the third stage (not reached)         setup -16.8, hold +0.2
 third stage, placed    (not reached)         setup -16.8, hold +6.0
+second pass, before    (not reached)         setup -15.6, hold +6.5
+second pass, placed    (not reached)         setup -15.6, hold +6.5
 ====================== ===================== =====================
+
+Revision B was stopped by hand in its slew-only pass (setup -15.6 ps, hold
++6.4 ps before it), since the final stage swaps cell flavours only and could
+not take back the path's 500 um of wire; it reached no GDS.
 
 Revision B's -16.8 ps is the ``pix_ready`` output path, which the third
 stage's setup repair could not mend (``RSZ-0075 makeBufferedNet failed`` on
@@ -114,3 +120,12 @@ hold (FF, ideal clock)      not compared       -33.9 ps
 =========================== ================== ==================
 
 The rule was judged at placement only; neither top has been routed with it.
+
+Both levels' global placement was run again with the rule (the base at four
+threads, the slice at fourteen, in separate build folders) and gave
+databases byte for byte equal to clean-2's (md5 2e0591006d40 for the base,
+6a618bec16f1 for the slice): the base's failing output paths at global
+placement all start at the ``rst_core_n`` input port, and the slice has no
+setting. Their stage hashes were brought up to the new script, so make goes
+on from their later stages. Revision B was built again from global placement
+with the rule as ``revb-route-8`` (seven threads).
