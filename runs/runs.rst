@@ -525,6 +525,16 @@ unless the row says otherwise.
      - 0
      - 0
      - 20,232 (75.384 x 268.38 die)
+   * - ``clean-2`` (revision B)
+     - 456eed3
+     - stereo_engine, revision B
+     - make's steps from a clean checkout, from synthesis; stopped by hand in the third stage's slew-only pass: ``pix_ready`` register 500 um from its pin; no GDS
+     - -15.6 (flow)
+     - -15.6 (flow)
+     - +6.4 (flow)
+     - not read
+     - 0 (router, detailed routing)
+     - not measured
 
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
 ``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-7, grt-1, grt-2, revb-cts-1 to revb-cts-3), ``clean-2.rst``, ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3, top-route-11 to top-route-15, revb-route-4 to revb-route-7),
