@@ -29,7 +29,15 @@ the tops' placement) gave::
 
 and wrote the same 15 figures to ``runs/signoff.csv`` as ``slice-route-4``
 had (setup +3.1 ps, hold +6.5 ps, 40.843 mW, 227,858 um of wire), so the file
-did not change.
+did not change. The project's floorplan check at final, metrics check and
+scan shift check pass on it::
+
+    ok   4 chains on clk_core
+    floorplan check: pass
+    ok   utilization 54.4% at the floorplan, 10957 of 20150 um2 (53 to 56%)
+    ok   SLVT 2.9% of 44196 cells at final (at most 25%)
+    4 chains, 5351 flops, 1538 shift cycles, 129 s
+    scan shift check: PASS
 
 Tops
 ----
