@@ -59,15 +59,22 @@ stage                  base                  revision B
 ====================== ===================== =====================
 before the first round setup +3.8, hold -61.9 setup -12.4, hold +5.0
 before the second      setup -8.0, hold -75.2 setup -31.5, hold -18.3
-before the third stage (not reached)         setup -16.8, hold +0.2
-third stage, placed    (not reached)         setup -16.8, hold +6.0
-second pass, before    (not reached)         setup -15.6, hold +6.5
-second pass, placed    (not reached)         setup -15.6, hold +6.5
+before the third stage setup -14.9, hold -74.3 setup -16.8, hold +0.2
+third stage, placed    setup +5.0, hold +3.4  setup -16.8, hold +6.0
+second pass, before    setup -8.8, hold +1.8  setup -15.6, hold +6.5
+second pass, placed    setup -0.1, hold +1.8  setup -15.6, hold +6.5
 ====================== ===================== =====================
 
 Revision B was stopped by hand in its slew-only pass (setup -15.6 ps, hold
 +6.4 ps before it), since the final stage swaps cell flavours only and could
 not take back the path's 500 um of wire; it reached no GDS.
+
+The base's third stage read what ``top-route-15``'s had (269 delay cells,
+one endpoint left, ``u_framing.valid_pin``); its second pass, where
+``top-route-15``'s crashed, ran with the setup repair that removes no buffer
+and was still routing when the session ended. The final stage, whose
+flavour swaps took ``top-route-15`` from the second pass to +5.3 ps, had not
+run.
 
 Revision B's -16.8 ps is the ``pix_ready`` output path, which the third
 stage's setup repair could not mend (``RSZ-0075 makeBufferedNet failed`` on

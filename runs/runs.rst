@@ -525,6 +525,16 @@ unless the row says otherwise.
      - 0
      - 0
      - 20,232 (75.384 x 268.38 die)
+   * - ``clean-2`` (base)
+     - 456eed3
+     - stereo_engine
+     - make's steps from a clean checkout, from synthesis; the same figures as ``top-route-15`` through the third stage's first pass; in the second pass at the end of the session (placed at setup -0.1 ps, hold +1.8 ps); no GDS yet
+     - -0.1 (flow, second pass placed)
+     - not read
+     - +1.8 (flow)
+     - not read
+     - 0 (router, detailed routing)
+     - not measured
    * - ``clean-2`` (revision B)
      - 456eed3
      - stereo_engine, revision B
