@@ -42,7 +42,12 @@ ECO_SCRIPTS := flow/eco.tcl flow/clock_balance.tcl flow/gate_feeds.tcl
 # Revision B's passes stop on DRT-1231 and route every net again, so their last repairs
 # land on wires that they have not seen; a slew-only pass on the second pass's extraction
 # follows (revb-route-2 left two broadcast inverters at 340 and 323 ps at SS).
-FINAL_FROM := $(if $(filter revb,$(VARIANT)),eco_slew,eco_fix2)
+ROUTE_FROM := $(if $(filter revb,$(VARIANT)),eco_slew,eco_fix2)
+# The nets of the routing violations that the last pass left are routed again on their own
+# (flow/eco_route.tcl). The slice's routing has ended without a violation in every run so
+# far, so the stage is at the top only.
+ROUTE_STAGES := global_route detail_route eco eco_hold eco_fix eco_fix2 $(if $(filter revb,$(VARIANT)),eco_slew)
+FINAL_FROM := eco_route
 PDN_SCRIPT := flow/engine_pdn.tcl
 LEVEL_SCRIPTS := flow/engine_settings.tcl
 SIGNAL_LAYERS := M2-M7
@@ -92,7 +97,7 @@ define hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn scan global_place detail_place cts global_route detail_route eco eco_hold eco_fix eco_fix2 eco_slew final views picture check_floorplan check_scan_shift check_xstate flow_ci ci ci_bench ci_early_slice ci_early_engine signoff check_floorplan_final check_scan_shift_final check_xstate_final flat_timing_final ir_spread_final clean_level FORCE
+.PHONY: synth floorplan pdn scan global_place detail_place cts global_route detail_route eco eco_hold eco_fix eco_fix2 eco_slew eco_route final views picture check_floorplan check_scan_shift check_xstate flow_ci ci ci_bench ci_early_slice ci_early_engine signoff check_floorplan_final check_scan_shift_final check_xstate_final flat_timing_final ir_spread_final clean_level FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -108,6 +113,7 @@ eco_hold: $(BUILD)/eco_hold.odb
 eco_fix: $(BUILD)/eco_fix.odb
 eco_fix2: $(BUILD)/eco_fix2.odb
 eco_slew: $(BUILD)/eco_slew.odb
+eco_route: $(BUILD)/eco_route.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 views: $(BUILD)/views/$(LEVEL).lef
 
@@ -224,6 +230,18 @@ $(BUILD)/hash/eco_slew: $(BUILD)/eco_fix2.odb flow/eco_fix.tcl flow/extract_spef
 $(BUILD)/eco_slew.odb: $(BUILD)/hash/eco_slew
 	SPEF_STAGE=eco_fix2 $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(BUILD)/logs/eco_fix2_extract.log > /dev/null
 	$(call eco_fix_run,eco_fix2,eco_slew,0)
+
+# the nets of the last routing violations, routed again (top only)
+ifneq ($(ROUTE_FROM),)
+$(BUILD)/hash/eco_route: $(BUILD)/$(ROUTE_FROM).odb flow/eco_route.tcl $(COMMON) $(BLOCK_LIBS) FORCE
+	$(call hash,$(ROUTE_STAGES) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(BUILD)/eco_route.odb: $(BUILD)/hash/eco_route
+	ROUTE_FROM=$(ROUTE_FROM) ROUTE_STAGES="$(ROUTE_STAGES)" $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/logs/eco_route.log > /dev/null
+	ROUTE_FROM=$(ROUTE_FROM) ROUTE_PHASE=check ROUTE_CHECK=$(ROUTE_FROM) $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/logs/eco_route_check_before.log > /dev/null
+	ROUTE_FROM=$(ROUTE_FROM) ROUTE_PHASE=check ROUTE_CHECK=eco_route $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/logs/eco_route_check.log > /dev/null
+	@grep "^eco_route:" $(BUILD)/logs/eco_route.log $(BUILD)/logs/eco_route_check.log
+endif
 
 # fill, then the final database, DEF and netlist
 $(BUILD)/hash/final: $(BUILD)/$(FINAL_FROM).odb flow/finish.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_report.tcl $(COMMON) $(BLOCK_LIBS) FORCE
