@@ -706,6 +706,24 @@ that way (``revb-route-2``), so its flow adds a third pass (``eco_slew``) on the
 second pass's extraction that repairs clock slew and drivers only, since two
 broadcast inverters came out of the second pass's reroute over the slew limit.
 
+At the top a routing ECO stage (``eco_route``) follows the last pass. The
+router reports every violation on the die in each pass but routes again only
+the nets that it is given, so a violation that its search and repair cannot
+mend stays through every later pass. In clean-2's base a spine net below
+``u_slice2`` kept an M2 jog on the last track under the slice, whose two via
+ends on M3 lay 16 nm from the slice's M3 obstruction (18 nm needed), from
+``eco_hold`` through ``eco_fix2``, and sign-off's routing check failed on
+them. The stage takes the nets of the latest routing report, removes their
+wires and routes them again, with a keep-out band on the violation's layer
+along the block's edge, from the edge to one minimum spacing beyond the
+violating shape, taken away again before the database is written. The
+router's own rule check along each band, in sessions of its own on the
+database before the stage and on its result, counts what the band might
+hide. Routed again without the band, the net came out the same way (a trial
+run of the stage); with it the router ended with no violation and the check
+along the band found two violations before and none after. The slice's
+routing has ended clean in every run, so the stage is at the top only.
+
 The final stage changes no wire. Setup paths short of 3 ps in mode ``func``
 get their slowest LVT cell swapped to SLVT of the same footprint, and then hold
 paths short of 2 ps get SLVT cells on their data path swapped back to LVT, one

@@ -144,3 +144,114 @@ placement all start at the ``rst_core_n`` input port, and the slice has no
 setting. Their stage hashes were brought up to the new script, so make goes
 on from their later stages. Revision B was built again from global placement
 with the rule as ``revb-route-8`` (seven threads).
+
+Base to GDS (third session)
+---------------------------
+
+The third session found the build folder in place and resumed both tops at
+seven threads each from their saved databases. The base's second pass
+(``eco_fix2``) routed in 63 minutes and ended, as its two passes before, with
+two router violations; the final stage swapped two cells (setup) and none
+(hold) and read what ``top-route-15``'s had::
+
+    eco_fix2.log: [INFO DRT-0199]   Number of violations = 2.
+    final.log:    flavour swaps: 2
+    final.log:    setup_wns_ps 5.3
+    final.log:    hold_wns_ps 2.6
+
+``signoff run signoff/stereo_engine.toml -j 7 --record`` on it (90 minutes,
+beside revision B's routing)::
+
+    FAIL  routing      5 of 6 items passed, 4970 s
+            fail rules/Metal_Spacing/M3: 2 in .../routing/violations.txt: inst:u_slice2 and u_merge.spine[2].record_score[42] at 218.565 29.992 um, inst:u_slice2 and u_merge.spine[2].record_score[42] at 231.561 29.992 um
+    OPEN  ir           0 of 2 items passed, 4468 s
+            fail drop/VDD: 2.9997 % (at most 2), 21 mV at u_slice2 (218.389, 83.367) [open: tool: ...]
+            fail drop/VSS: 3.6147 % (at most 2), 25.3 mV at u_slice2 (218.337, 83.483) [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 5358 s
+    SIGNOFF FAIL stereo_engine (not signed off): 27 passed; failed: routing; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +4.6 ps, hold +1.9 ps, 338.3 mW and 381,967 um of wire in
+``runs/signoff.csv``. The two violations are the router's own: ``eco_hold``
+put a hold buffer (``hold14454``) under ``u_slice2``'s bottom edge, and the
+slice output ``win_score[42]`` was routed from then on with an M2 jog on the
+last track below the slice (y = 29.970 um) whose two via ends on M3 reached
+29.984 um, 16 nm from the slice's M3 obstruction at 30.000 um (18 nm needed).
+The two passes after ``eco_hold`` routed other nets and kept this one, each
+ending on the same two violations.
+
+A routing ECO stage (``eco_route``, commit ad3f5a7) now follows the last pass
+at the top. Its first version removed the net's wires and routed it again
+with every other wire kept; the router put the jog back (two violations,
+at 218.52 and 234.07 um), and the run was stopped in its second round. The
+committed version puts a keep-out band on M3 along the slice's bottom edge
+while the net is routed again, from the edge down to one spacing below the
+violating shape (29.966 to 30.000 um), and takes it away before the database
+is written::
+
+    eco_route: eco_fix2.drc.rpt lists 2 violations on 1 nets
+    eco_route: keep-out band on M3: 180.72 29.966 256.104 30.0 um
+    eco_route: routes again: u_merge.spine\[2\].record_score\[42\]
+    [INFO DRT-0199]   Number of violations = 0.
+    eco_route: the rule check along the bands finds 2 violations on eco_fix2
+    eco_route: the rule check along the bands finds 0 violations on eco_route
+    eco_route: 0 violations away from the bands and 0 along them
+
+The router's check along the band found the two violations on the database
+before the stage, so the stage's count fails on the bad input. Its routing
+took 33 minutes: the router's first iteration reported 209 violations over
+the die and its repairs moved other wires too, so the final stage then read
+setup +3.8 ps and hold +3.1 ps (two setup swaps, one hold swap).
+
+The project's checks on the base (own logs in ``build/signoff_own`` and the
+make output)::
+
+    floorplan check: pass   (final: 32 chains of 1,394 flops through the slices, 2 top chains of 1,391 on clk_core, 1 of 110 on cfg_clk)
+    ok   utilization 73.8% at the floorplan, 166202 of 225081 um2 (70 to 85%)
+    ok   SLVT 1.4% of 38358 cells at final (at most 25%)
+    ok   8 slices in one row west to east, channels 11.976 to 11.976 um (at most 12.0)
+    8 columns taken, pix_ready high in 75 cycles, res_valid in 8, unknown outputs seen 0 times
+    x-state check: PASS
+
+on the database with ``eco_route`` and again the same on the one before it.
+Flat timing and the spread drop check read the sign-off run's outputs, and ran
+on the first sign-off run (before ``eco_route``)::
+
+    ok   setup func slow: WNS 5.3 ps, TNS 0.0 ps
+    ok   hold func slow: WNS 1.6 ps
+    FAIL hold func fast: WNS -1.5 ps
+    ok   setup shift slow: WNS 5075.1 ps, TNS 0.0 ps
+    ok   hold shift slow: WNS 1.6 ps
+    FAIL hold shift fast: WNS -1.5 ps
+    ok   ir_spread VDD: 0.96% (6.7 mV, at most 2.0%) at clkbuf_3_1_1_clk_core (179.1720, 136.3500)
+    ok   ir_spread VSS: 0.89% (6.2 mV, at most 2.0%) at clkbuf_3_0_1_clk_core (179.1720, 136.0800)
+
+The flat hold miss is the scan input ``scan_in[16]`` into ``u_slice4``'s first
+chain flop ``first_row``, whose clock arrives at 495.2 ps at FF against the
+slice's register mean of 418.7 ps; the ten delay cells inside the slice and
+the top's input buffer bring the data to 506.6 ps against 508.1 ps required.
+Sign-off, which times the slice by its Liberty view, read hold +1.9 ps on the
+same database. The scan shift check was not run on the base this session.
+
+``top-route-16``: the base with ``eco_route``
+----------------------------------------------
+
+The base was taken on from clean-2's ``eco_fix2`` database with the
+``eco_route`` stage (commit ad3f5a7's flow): ``eco_route``, the final stage
+(flow setup +3.8 ps, hold +3.1 ps) and GDS. ``signoff run
+signoff/stereo_engine.toml -j 7 --record`` (72 minutes, beside revision B's
+routing)::
+
+    PASS  routing      6 of 6 items passed, 3235 s
+    PASS  drc          3 of 3 items passed, 3673 s
+    OPEN  ir           0 of 2 items passed, 3122 s
+            fail drop/VDD: 2.9997 % (at most 2), 21 mV at u_slice2 (218.389, 83.367) [open: tool: ...]
+            fail drop/VSS: 3.6147 % (at most 2), 25.3 mV at u_slice2 (218.337, 83.483) [open: tool: ...]
+    SIGNOFF OPEN stereo_engine (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its report's figures: setup +4.8 ps at SS (``pix_right_old[1]`` to
+``u_framing.right_old_pin[1]``), hold +3.3 ps at FF (``pix_valid`` to
+``u_framing.valid_pin``), +7.7 ps at SS; ``clk_core`` port registers within
+33.1 ps of the mean at SS (at most 47.2 ps), clock-pin slew at most 44.3 ps at
+TT (at most 60 ps); 26,416 cells (buffers and ties aside); 338.3 mW; 381,987 um
+of wire. The drop rows are the 'tool:' rows of ``signoff/pending``, tried
+again with signoff 1.6d.

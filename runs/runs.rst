@@ -528,13 +528,13 @@ unless the row says otherwise.
    * - ``clean-2`` (base)
      - 456eed3
      - stereo_engine
-     - make's steps from a clean checkout, from synthesis; the same figures as ``top-route-15`` through the third stage's first pass; in the second pass at the end of the session (placed at setup -0.1 ps, hold +1.8 ps); no GDS yet
-     - -0.1 (flow, second pass placed)
+     - make's steps from a clean checkout, from synthesis, to GDS (the same flow figures as ``top-route-15``, final +5.3 ps and +2.6 ps); full sign-off with ``--record``: SIGNOFF FAIL, routing (2 M3 spacing violations at ``u_slice2``'s edge, left by the router since ``eco_hold``) and the 'tool:' drop rows
+     - +4.6
+     - 0.0
+     - +1.9
      - not read
-     - +1.8 (flow)
-     - not read
-     - 0 (router, detailed routing)
-     - not measured
+     - 2 (router and sign-off's routing check); sign-off's DRC deck passes
+     - 225,887 (746.982 x 302.40 die)
    * - ``clean-2`` (revision B)
      - 456eed3
      - stereo_engine, revision B
@@ -545,7 +545,17 @@ unless the row says otherwise.
      - not read
      - 0 (router, detailed routing)
      - not measured
+   * - ``top-route-16``
+     - ad3f5a7
+     - stereo_engine
+     - ``clean-2``'s base from its ``eco_fix2`` database: ``eco_route`` (the spine net at ``u_slice2``'s edge routed again with a keep-out band), final stage, GDS; full sign-off with ``--record``: SIGNOFF OPEN, 28 passed, only the 'tool:' drop rows open
+     - +4.8
+     - 0.0
+     - +3.3
+     - not read
+     - 0 (router and sign-off's routing check); sign-off's DRC deck passes
+     - 225,887 (746.982 x 302.40 die)
 
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
-``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-7, grt-1, grt-2, revb-cts-1 to revb-cts-3), ``clean-2.rst``, ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3, top-route-11 to top-route-15, revb-route-4 to revb-route-7),
+``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-7, grt-1, grt-2, revb-cts-1 to revb-cts-3), ``clean-2.rst`` (clean-2, top-route-16), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3, top-route-11 to top-route-15, revb-route-4 to revb-route-7),
 ``lanes-1.rst``.

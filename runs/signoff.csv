@@ -2,19 +2,19 @@ name,figure,value
 stereo_engine,bench_cycles,15466
 stereo_engine,bench_latency_cycles,32
 stereo_engine,bench_mpx_per_s,530.2
-stereo_engine,cell_area_um2,5013.48
+stereo_engine,cell_area_um2,5050.38
 stereo_engine,core_area_um2,225081
 stereo_engine,die_area_um2,225887
 stereo_engine,excepted_endpoints,2698
 stereo_engine,exceptions,19
-stereo_engine,hold_slack_ns,0.002455
+stereo_engine,hold_slack_ns,0.003285
 stereo_engine,max_delays_ns,14.715
 stereo_engine,period_ns,0.943
-stereo_engine,power_mw,337.925
-stereo_engine,setup_slack_ns,0.003665
+stereo_engine,power_mw,338.318
+stereo_engine,setup_slack_ns,0.004815
 stereo_engine,synth_cells,28286
 stereo_engine,timed_endpoints,19930
-stereo_engine,wire_length_um,377907
+stereo_engine,wire_length_um,381987
 stereo_engine-revb,bench_cycles,15466
 stereo_engine-revb,bench_latency_cycles,32
 stereo_engine-revb,bench_mpx_per_s,530.2
