@@ -255,3 +255,49 @@ Its report's figures: setup +4.8 ps at SS (``pix_right_old[1]`` to
 TT (at most 60 ps); 26,416 cells (buffers and ties aside); 338.3 mW; 381,987 um
 of wire. The drop rows are the 'tool:' rows of ``signoff/pending``, tried
 again with signoff 1.6d.
+
+``revb-route-8``: revision B with the placement rule
+----------------------------------------------------
+
+Revision B was built again from clean-2's scan database with the placement
+rule for failing output paths (commit bb9c50f's flow, seven threads), and
+resumed in the third session from its global route. Its make had started
+before commit ad3f5a7, so its final stage ran from the slew-only pass
+(``eco_slew``) without ``eco_route``; every routing pass from detailed routing
+on ended with no violation (latest report ``eco_fix2.drc.rpt``, empty), and
+``eco_slew`` changed nothing (``0 cells new, resized or moved; 0 nets to
+route again``). Flow figures (ps; setup at SS, hold at FF)::
+
+    detail_place        setup   1.0  hold -33.9   (ideal clock)
+    cts                 setup -13.7  hold   2.3
+    global_route        setup  -8.9  hold  14.6
+    eco_before          setup  -6.3  hold -22.0   (detailed routing 62 minutes, 0 violations)
+    eco_hold_before     setup -10.6  hold -47.7
+    eco_fix_before      setup  16.6  hold  -6.1
+    eco_fix2_before     setup  18.0  hold   1.6
+    eco_fix2_placed     setup  18.0  hold   6.2
+    final               setup  22.7  hold   6.4   (no flavour swaps; 37,936 cells, SLVT 1.5%, utilization 79.1%)
+
+Its first ECO round fed 12 clock gates of port registers through chains of
+repeaters, among them ``u_framing.u_gate_pin.u_icg`` (34 registers at
+-52.7 ps at SS from the mean, now about 3.5 ps off).
+
+The project's checks on its final database::
+
+    floorplan check: pass   (final: 32 chains of 1,394 flops through the slices, 2 top chains of 1,391 on clk_core, 1 of 110 on cfg_clk)
+    ok   utilization 78.5% at the floorplan, 166171 of 211575 um2 (70 to 85%)
+    ok   SLVT 1.5% of 37936 cells at final (at most 25%)
+    ok   8 slices in one row west to east, channels 11.976 to 11.976 um (at most 12.0)
+    8 columns taken, pix_ready high in 75 cycles, res_valid in 8, unknown outputs seen 0 times
+    x-state check: PASS
+
+and the revision comparison against ``top-route-16``'s final database passes
+(same west, south and north edges, east strip 6.00% of the base width, 213
+signal ports, pins unchanged, the same slice abstract and places).
+
+The base's scan shift check on ``top-route-16``'s final netlist (six threads)::
+
+    ok   chain 33 clk_core: 1391 flops, flushed in 1391 shifts
+    ok   chain 34 cfg_clk: 110 flops, flushed in 110 shifts
+    35 chains, 47500 flops, 1594 shift cycles, 733 s
+    scan shift check: PASS
