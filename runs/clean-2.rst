@@ -230,7 +230,7 @@ chain flop ``first_row``, whose clock arrives at 495.2 ps at FF against the
 slice's register mean of 418.7 ps; the ten delay cells inside the slice and
 the top's input buffer bring the data to 506.6 ps against 508.1 ps required.
 Sign-off, which times the slice by its Liberty view, read hold +1.9 ps on the
-same database. The scan shift check was not run on the base this session.
+same database.
 
 ``top-route-16``: the base with ``eco_route``
 ----------------------------------------------
@@ -254,7 +254,19 @@ Its report's figures: setup +4.8 ps at SS (``pix_right_old[1]`` to
 33.1 ps of the mean at SS (at most 47.2 ps), clock-pin slew at most 44.3 ps at
 TT (at most 60 ps); 26,416 cells (buffers and ties aside); 338.3 mW; 381,987 um
 of wire. The drop rows are the 'tool:' rows of ``signoff/pending``, tried
-again with signoff 1.6d.
+again with signoff 1.6d. Flat timing and the spread drop check on this run's
+outputs::
+
+    ok   setup func slow: WNS 5.3 ps, TNS 0.0 ps
+    ok   hold func slow: WNS 1.9 ps
+    FAIL hold func fast: WNS -2.1 ps
+    ok   hold shift slow: WNS 1.9 ps
+    FAIL hold shift fast: WNS -2.1 ps
+    ok   ir_spread VDD: 0.96% (6.7 mV, at most 2.0%) at clkbuf_3_1_1_clk_core (179.1720, 136.3500)
+    ok   ir_spread VSS: 0.89% (6.2 mV, at most 2.0%) at clkbuf_3_0_1_clk_core (179.1720, 136.0800)
+
+The hold miss is the same path, ``scan_in[16]`` into ``u_slice4/first_row``
+(data at 506.0 ps against 508.1 ps required).
 
 ``revb-route-8``: revision B with the placement rule
 ----------------------------------------------------
