@@ -294,6 +294,15 @@ Its first ECO round fed 12 clock gates of port registers through chains of
 repeaters, among them ``u_framing.u_gate_pin.u_icg`` (34 registers at
 -52.7 ps at SS from the mean, now about 3.5 ps off).
 
+Its full sign-off run (``signoff run signoff/stereo_engine.toml -D
+variant=revb -D suffix=-revb -j 8 --record``) was started beside the base's
+scan shift check, which takes about 29 GB; the kernel's out-of-memory killer
+stopped the sign-off process (12.8 GB resident) 509 s in, after its grid
+check, and the run wrote no verdict and no figures. It was not started again,
+since the session had less time left than the run takes. So
+``revb-route-8`` has no sign-off result, and its flat timing and spread drop
+checks, which read the sign-off run's outputs, have not run.
+
 The project's checks on its final database::
 
     floorplan check: pass   (final: 32 chains of 1,394 flops through the slices, 2 top chains of 1,391 on clk_core, 1 of 110 on cfg_clk)

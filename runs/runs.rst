@@ -555,7 +555,17 @@ unless the row says otherwise.
      - not read
      - 0 (router and sign-off's routing check); sign-off's DRC deck passes
      - 225,887 (746.982 x 302.40 die)
+   * - ``revb-route-8``
+     - bb9c50f (flow; built before ad3f5a7, so without ``eco_route``)
+     - stereo_engine, revision B
+     - ``clean-2``'s revision B from global placement with the placement rule for failing output paths, to GDS; its sign-off run was stopped by the out-of-memory killer after the grid check, no verdict
+     - +22.7 (flow)
+     - 0.0 (flow)
+     - +6.4 (flow)
+     - not read
+     - 0 (router, every pass)
+     - 212,334 (702.162 x 302.40 die)
 
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
-``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-7, grt-1, grt-2, revb-cts-1 to revb-cts-3), ``clean-2.rst`` (clean-2, top-route-16), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3, top-route-11 to top-route-15, revb-route-4 to revb-route-7),
+``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-7, grt-1, grt-2, revb-cts-1 to revb-cts-3), ``clean-2.rst`` (clean-2, top-route-16, revb-route-8), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3, top-route-11 to top-route-15, revb-route-4 to revb-route-7),
 ``lanes-1.rst``.
