@@ -312,6 +312,13 @@ The project's checks on its final database::
     8 columns taken, pix_ready high in 75 cycles, res_valid in 8, unknown outputs seen 0 times
     x-state check: PASS
 
+its scan shift check (twelve threads, alone on the machine)::
+
+    ok   chain 33 clk_core: 1391 flops, flushed in 1391 shifts
+    ok   chain 34 cfg_clk: 110 flops, flushed in 110 shifts
+    35 chains, 47500 flops, 1594 shift cycles, 515 s
+    scan shift check: PASS
+
 and the revision comparison against ``top-route-16``'s final database passes
 (same west, south and north edges, east strip 6.00% of the base width, 213
 signal ports, pins unchanged, the same slice abstract and places).
