@@ -97,7 +97,7 @@ define hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn scan global_place detail_place cts global_route detail_route eco eco_hold eco_fix eco_fix2 eco_slew eco_route final views picture check_floorplan check_scan_shift check_xstate flow_ci ci ci_bench ci_early_slice ci_early_engine signoff check_floorplan_final check_scan_shift_final check_xstate_final flat_timing_final ir_spread_final clean_level FORCE
+.PHONY: synth floorplan pdn scan global_place detail_place cts global_route detail_route eco eco_hold eco_fix eco_fix2 eco_slew eco_route final views picture check_floorplan check_scan_shift check_xstate flow_ci ci ci_bench ci_early_slice ci_early_engine signoff check_copies_final check_floorplan_final check_scan_shift_final check_xstate_final flat_timing_final ir_spread_final clean_level FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -125,6 +125,10 @@ $(BUILD)/synth.v: $(BUILD)/hash/synth
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
 	$(YOSYS) -q -l $(BUILD)/logs/synth.log -c flow/synth.tcl > /dev/null 2>&1 || { grep -m5 -i error $(BUILD)/logs/synth.log; false; }
 	@grep -A3 "Chip area" $(BUILD)/reports/synth_stat.txt
+ifeq ($(LEVEL),stereo_engine)
+	python3 flow/check_copies.py $(BUILD)/synth.v > $(BUILD)/logs/check_copies_synth.log || { grep -E "^FAIL|: FAIL" $(BUILD)/logs/check_copies_synth.log; false; }
+	@tail -1 $(BUILD)/logs/check_copies_synth.log
+endif
 
 # floorplan, macros and pins
 $(BUILD)/hash/floorplan: $(BUILD)/synth.v $(FLOORPLAN_SCRIPT) $(LEVEL_SCRIPTS) $(COMMON) $(BLOCK_LEF) $(BLOCK_LIBS) FORCE
@@ -321,7 +325,7 @@ ci:
 # Full sign-off from the committed files: each level to GDS, the sign-off command on each
 # (reports in build/signoff/NAME, where the top's levels check finds the slice's), then the
 # project's own scripts. Every step runs, and the target fails at the end if any failed.
-OWN_CHECKS := check_floorplan_final check_scan_shift_final check_xstate_final check_metrics_final flat_timing_final ir_spread_final check_revisions
+OWN_CHECKS := check_copies_final check_floorplan_final check_scan_shift_final check_xstate_final check_metrics_final flat_timing_final ir_spread_final check_revisions
 
 # The two revisions of the top build side by side on the slice's views, each with THREADS
 # threads, and their sign-off runs follow the slice's (the top's levels check reads it) side
@@ -347,6 +351,11 @@ signoff:
 	$(MAKE) -j2 -k signoff_base signoff_revb || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; done; \
 	exit $$status
+
+# the broadcast's per-pair register copies, on the routed netlists of both tops
+check_copies_final:
+	python3 flow/check_copies.py build/stereo_engine/final.v
+	python3 flow/check_copies.py build/stereo_engine-revb/final.v
 
 check_floorplan_final:
 	$(MAKE) LEVEL=stereo_slice CHECK_STAGE=final check_floorplan

@@ -37,6 +37,14 @@ foreach module [tee -q -s result.string select -list-mod *] {
     }
 }
 
+# A register that the RTL duplicates for placement carries (* keep *). The attribute lands on
+# its wire, which does not stop opt_merge from folding flops with the same inputs into one, so
+# it is copied to the flops that drive such wires.
+setattr -set keep 1 w:* a:keep %i %ci1 t:\$*dff* %i
+foreach cell [tee -q -s result.string select -list t:\$*dff* a:keep %i] {
+    log "kept register: $cell"
+}
+
 synth -top $design -flatten -booth -noabc -run :fine
 synth -top $design -flatten -booth -noabc -extra-map +/choices/kogge-stone.v -run fine:check
 yosys rename -wire

@@ -20,7 +20,9 @@ module engine_broadcast (
     output reg  [7:0]  hop_right_old,
     output wire [3:0]  slice_rst_n
 );
-    // one copy of the final stage for each pair of slices, placed under the pair
+    // One copy of the final stage for each pair of slices, placed under the pair. The copies'
+    // registers carry keep, so that synthesis does not fold copies with the same inputs into
+    // one register.
     reg reset_stage;
 
     always @(posedge clk_core)
@@ -29,13 +31,13 @@ module engine_broadcast (
     genvar pair;
     generate
         for (pair = 0; pair < 4; pair = pair + 1) begin : copy
-            reg       valid;
-            reg [8:0] index;
-            reg       row_start;
-            reg       first_row;
-            reg [7:0] left_new;
-            reg [7:0] left_old;
-            reg       reset_n;
+            (* keep *) reg       valid;
+            (* keep *) reg [8:0] index;
+            (* keep *) reg       row_start;
+            (* keep *) reg       first_row;
+            (* keep *) reg [7:0] left_new;
+            (* keep *) reg [7:0] left_old;
+            (* keep *) reg       reset_n;
             wire      data_clk;
 
             always @(posedge clk_core) begin
