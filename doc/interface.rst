@@ -134,9 +134,10 @@ Rectifier link
 A column is transferred in a cycle in which ``pix_valid`` and ``pix_ready``
 are both high. ``pix_ready`` comes straight from a register, so the rectifier
 can gate its line-buffer reads with it. It is high in exactly one cycle of
-every ``P = 2`` cycles, always on the same phase of a free-running slot
-counter, while the engine is enabled, has its configuration and is out of
-reset. A slot in which ``pix_valid`` is low is lost, and the next transfer can
+every ``P = ceil(8 / LANES)`` cycles (2 at the default ``LANES = 4``), always on
+the same phase of a free-running slot counter, while the engine is enabled, has
+its configuration and is out of reset. The counter restarts when the core
+leaves reset, so the phase can change across a core reset. A slot in which ``pix_valid`` is low is lost, and the next transfer can
 take place ``P`` cycles later. ``pix_valid`` may be raised or dropped in any
 cycle, and the pixels and start bits are only read in a transfer cycle. Row and
 stripe boundaries cost no cycles.
@@ -156,7 +157,7 @@ Result link
 -----------
 
 Every accepted column gives exactly one result, in order, a fixed number of
-cycles ``D = 32`` after its transfer cycle. ``res_valid`` is high for one cycle
+cycles ``D = 28 + 2P`` (32 at four lanes) after its transfer cycle. ``res_valid`` is high for one cycle
 with ``res_data``. The receiver pairs each result with a pixel in a fixed delay
 line, so the link has no back-pressure. A result sent while ``res_ready`` is
 low is still sent, and the engine counts it in ``OVERRUN_COUNT`` and sets the
@@ -196,7 +197,8 @@ stable, and holds them until ``reg_ack`` rises. The engine then holds
 and drops ``reg_ack`` one or more cycles later. The host may raise the next
 request once ``reg_ack`` is low. Addresses are byte addresses of 32-bit
 registers. ``reg_addr[1:0]`` must be zero. An access to any other address is
-acknowledged, a read returns 0 and a write changes nothing.
+acknowledged, a read returns 0 and a write changes nothing. A write to a
+read-only register is acknowledged and changes nothing.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -226,7 +228,7 @@ acknowledged, a read returns 0 and a write changes nothing.
      - read, write 1 to clear
      - 0
      - bit 0 overrun, bit 1 framing error (both sticky), bit 2 core
-       configuration loaded (read only)
+       configuration loaded (read only, cleared only by a core reset)
    * - 0x14
      - ``COLUMN_COUNT``
      - read
@@ -251,7 +253,8 @@ Accesses
 ~~~~~~~~
 
 A read of ``CONTROL``, ``TEXTURE`` or ``CONFIDENCE`` is answered in the
-``cfg_clk`` domain within three cycles.
+``cfg_clk`` domain within three cycles of the request, or of the second
+``cfg_clk`` edge after ``rst_cfg_n`` is released if that is later.
 
 A write to one of them updates the register and then sends all three to the
 core over the request/acknowledge crossing. ``reg_ack`` rises once the core has
@@ -266,8 +269,14 @@ value is the one at the cycle in which the core serves the request. A write of
 1 to a sticky bit clears it in that cycle, and an event in the same cycle is
 lost.
 
-An access that needs the core is not acknowledged while the core is in reset.
-It completes once the core has left reset.
+An access that needs the core is not acknowledged while the core is in reset,
+except at the first ``cfg_clk`` edge after ``rst_core_n`` falls when the port
+took the core's acknowledge at the edge before. Otherwise it completes once the
+core has left reset.
+
+With both resets released, every access is acknowledged within 20 ``cfg_clk``
+cycles of its request, and ``reg_ack`` falls at the second ``cfg_clk`` edge
+after ``reg_req`` falls.
 
 The crossing carries one transfer at a time. The configuration is held in a
 holding register without reset, which is loaded only when the request is low
@@ -303,7 +312,8 @@ time, alone or with the other.
    * - ``rst_cfg_n`` released
      - the register port sends the reset values to the core, so the core stops
        taking columns (``enable`` 0) once they arrive. The core and its
-       results run on until then.
+       results run on until then. A request that is high when the port leaves
+       reset is taken as a new access.
    * - both
      - as each alone. The core loads the reset values once both have been
        released.
@@ -314,10 +324,14 @@ own, and it takes the core's acknowledge only at a ``cfg_clk`` edge where that
 synchronizer shows the core out of reset. If it has taken the acknowledge, the
 read completes with the value captured before the reset, because the held read
 data has no reset. Otherwise the core serves the request again after it leaves
-reset and the read returns the value after the reset. A ``STATUS`` write that
+reset and the read returns the value after the reset, which can be taken
+before the core has its configuration, with bit 2 at 0. A ``STATUS`` write that
 meets a core reset is either done before the reset or repeated after it. A
 configuration write that meets a core reset is acknowledged once the core has
 loaded the new value after the reset.
+
+The core has its configuration within 20 ``cfg_clk`` cycles after the last
+reset is released.
 
 An access in the first ``cfg_clk`` cycle after ``rst_cfg_n`` is released is
 taken normally. A column offered in the first cycle after ``rst_core_n`` is

@@ -287,7 +287,8 @@ Latency is counted from the cycle in which a column is accepted
 rectifier does afterwards. A window's result is counted from its newest column
 and must leave within 52 cycles. To keep the window's centre column, accepted
 ``3P`` cycles earlier at full rate, within 52 as well, ``D`` must not exceed
-``52 - 3P`` (46 at 4 lanes).
+``52 - 3P`` (46 at 4 lanes). The pipeline gives ``D = 28 + 2P``: 32 at 4
+lanes, 34 at 3 and 36 at 2, each within ``52 - 3P``.
 
 .. list-table:: Pipeline at 4 lanes
    :header-rows: 1
@@ -365,11 +366,16 @@ Memories
 Two ``fakeram_256x128`` macros side by side form the 256-bit word and two such
 banks hold 512 columns. Column ``x`` lives in bank ``x[0]`` at address
 ``x[8:1]``. Each accepted column is read in its broadcast cycle (the cycle in
-which ``bc_valid`` is registered inside the slice) and written back exactly 3
-cycles later. Accepted columns are always on the same slot phase, so reads fall
-on even cycles and writes on odd cycles, and a macro never sees a read and a
-write in one cycle, even where two consecutive columns fall in one bank after
-a restart. No slot is skipped for that reason. The read data is registered
+which ``bc_valid`` is registered inside the slice) and written back ``P + 1``
+cycles later (3 at 4 lanes), one cycle after a slot. Accepted columns are always
+on the same slot phase, so reads fall on that phase and writes on the phase
+after it at every lane count, and a macro never sees a read and a write in one
+cycle, even where two consecutive columns fall in one bank after
+a restart. No slot is skipped for that reason. The macro's only timing view is its
+typical one (``tt_1.0_25.0``, 0.7 V, 25 C), with flat delays and flat setup and
+hold. The flow and sign-off use it at SS and FF with a 10% cell-delay derate,
+and its power feeds the power and drop figures. Every timing, power and drop
+figure in this document is therefore an estimate: the SRAM paths and power rest on the macro's typical-only Liberty view, derated 10% at SS and FF. The read data is registered
 beside the macro pins before it fans out to the lanes. A macro that has no
 access in a cycle has its chip enable low. A column's write-back lands about
 1,000 cycles before the next row reads it, so there is no read-after-write
