@@ -202,7 +202,18 @@ all ones, with zero-delay cells built from the Liberty files::
 Own checks on the netlists
 --------------------------
 
-Two checks of the project's own cover what sign-off does not simulate. The
+``flow/check_copies.py`` reads a top netlist and traces the nets on each
+slice's ``bc_valid`` and ``rst_n`` pins back through buffers and inverters to
+the cell that drives them. It fails unless slices ``2k`` and ``2k+1`` share one
+flip-flop and the four pairs have four, so that synthesis or the flow cannot
+fold the broadcast's per-pair copies into one register. It runs after the
+top's synthesis (and so in CI) and on both tops' routed netlists
+(``make check_copies_final``). It failed on the synthesized top before the
+copies carried ``keep`` (every slice's ``bc_valid`` on one flop, every
+``rst_n`` on another), and fails on the bad netlist of
+``tests/cases/bad_metrics`` (``merge_copies.py``).
+
+Two more checks of the project's own cover what sign-off does not simulate. The
 targets ``check_scan_shift`` (at either level) and ``check_xstate`` take the
 routed netlists by default and the placed ones with
 ``NETLIST_STAGE=detail_place``.
@@ -378,6 +389,12 @@ recorded with it:
   changed RTL (14 of 14). The synthesized top has 28,294 cells by Yosys's count, against 26,483
   before. The change has been through the flow to global route only
   (``top-grt-5``).
+* Every register of the broadcast's per-pair copies (``engine_broadcast``)
+  carries ``keep``, which the synthesis script copies from the register's wire
+  to its flops. Reason: the synthesized top had one flop on the ``bc_valid``
+  pins of all eight slices and one on their ``rst_n`` pins, where the RTL has
+  one copy for each pair. The change adds attributes only; the copies check
+  below holds the netlist to it.
 
 Known weaknesses
 ----------------
