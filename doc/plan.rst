@@ -516,6 +516,13 @@ shared broadcast buffers and are left alone. The rectifier's ``pix_ready``
 leaves 302 ps for its path, which 500 um of buffered wire does not fit. The
 slice keeps its signed-off placement and has no such step.
 
+The broadcast's final stage has one copy for each pair of slices, which
+belongs under its pair. Global placement puts a copy anywhere between the
+shared stage before it and its slices, so after global placement the top moves
+each cell of a copy, with the inverters and buffers behind it, to the mean of
+the slice pins that it drives, 2 um below them, and the copy's clock gate to
+the mean of its registers; detailed placement then legalizes them.
+
 Power
 -----
 
