@@ -113,7 +113,7 @@ global route     setup -44.1, hold +12.8 setup +5.8, hold -5.5
 ================ ======================= =======================
 
 The base's one setup endpoint at global route is the west input register
-``u_framing.valid_pin`` (-44.1 ps, TNS -44.1 ps): its clock arrives at
-432.9 ps against the 682.2 ps that its input's external delay is counted
-from, the late-tree case of the west input registers that the ECO rounds'
-gate feeds answer (``runs/top-route.rst``).
+``u_framing.valid_pin`` (-44.1 ps, TNS -44.1 ps): at SS its clock arrives at
+432.9 ps against the 682.2 ps from which its input's external delay counts.
+The west input registers' clock gate is the one that the ECO rounds' gate
+feeds serve (``runs/top-route.rst``).
