@@ -18,8 +18,10 @@ PINS = ("bc_valid", "rst_n")
 PASS_THROUGH = re.compile(r"^(BUFx\w+|HB\dx\w+|INVx\w+)_ASAP7_75t_[LRS]L?$")
 FLOP = re.compile(r"^(DFF\w+|SDF\w+|ASYNC_DFF\w+)_ASAP7_75t_[LRS]L?$")
 KIT_CELL = re.compile(r"^\w+_ASAP7_75t_[LRS]L?$")
-# the kit's output pin names; a kit cell with none of them is a failure
+# the kit's output pin names; a kit cell with none of them is a failure, except the
+# physical-only cells that a layout netlist lists
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_[LRS]L?$")
 
 failures = []
 
@@ -93,7 +95,7 @@ def main():
 
     drivers = {}
     for name, (cell_type, pins) in instances.items():
-        if not KIT_CELL.match(cell_type):
+        if not KIT_CELL.match(cell_type) or PHYSICAL.match(cell_type):
             continue
         outputs = [pin for pin in pins if pin in OUTPUT_PINS]
         if not outputs:
