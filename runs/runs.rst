@@ -565,7 +565,37 @@ unless the row says otherwise.
      - not read
      - 0 (router, every pass)
      - 212,334 (702.162 x 302.40 die)
+   * - ``clean-3`` (slice)
+     - 289727f
+     - stereo_slice
+     - the slice from an empty build folder after the machine was replaced: synthesis to views, full sign-off (PASS, 27 passed); same figures as ``slice-route-4``
+     - +3.1
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 20,232 (75.384 x 268.38 die)
+   * - ``top-route-17``
+     - 47dfbd1 (flow)
+     - stereo_engine
+     - the base from synthesis with the broadcast copies kept and placed under their pairs; detailed routing done (0 router violations), ECO rounds running; no sign-off yet
+     - -44.1 (global route, flow)
+     - -44.1 (global route, flow)
+     - +12.8 (global route, flow)
+     - 0 (global route)
+     - 0 (router, detailed routing)
+     -
+   * - ``revb-route-9``
+     - 47dfbd1 (flow)
+     - stereo_engine, revision B
+     - revision B from synthesis with the broadcast copies kept and placed under their pairs; in detailed routing; no sign-off yet
+     - +5.8 (global route, flow)
+     - 0.0 (global route, flow)
+     - -5.5 (global route, flow)
+     - 0 (global route)
+     -
+     -
 
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
-``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-7, grt-1, grt-2, revb-cts-1 to revb-cts-3), ``clean-2.rst`` (clean-2, top-route-16, revb-route-8), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3, top-route-11 to top-route-15, revb-route-4 to revb-route-7),
+``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-7, grt-1, grt-2, revb-cts-1 to revb-cts-3), ``clean-2.rst`` (clean-2, top-route-16, revb-route-8), ``copies.rst`` (clean-3, top-route-17, revb-route-9), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3, top-route-11 to top-route-15, revb-route-4 to revb-route-7),
 ``lanes-1.rst``.
