@@ -117,3 +117,17 @@ The base's one setup endpoint at global route is the west input register
 432.9 ps against the 682.2 ps from which its input's external delay counts.
 The west input registers' clock gate is the one that the ECO rounds' gate
 feeds serve (``runs/top-route.rst``).
+
+On the placed netlists (``detail_place``) of both tops, with the slice's
+placed netlist inside, the copies check passes (four pairs, four registers,
+for ``bc_valid`` and ``rst_n``), and the four-state check passes::
+
+    make NETLIST_STAGE=detail_place check_xstate                 (and VARIANT=revb)
+    8 columns taken, pix_ready high in 75 cycles, res_valid in 8, unknown outputs seen 0 times
+    x-state check: PASS
+
+Detailed routing took 57 minutes on the base (eight threads) and 63 minutes
+on revision B (six threads), each ending with no router violation. The base's
+first ECO round fed 12 clock gates through 11 chains of repeaters, among them
+the four copies' gates, whose 27 registers each drive slice pins and so count
+as port registers.
