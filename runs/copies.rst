@@ -110,7 +110,12 @@ stage            base (top-route-17)     revision B (revb-route-9)
 detailed place   setup +1.9, hold -33.6  setup +3.1, hold -33.7
 clock tree       setup -85.8, hold -1.9  setup -82.7, hold -12.2
 global route     setup -44.1, hold +12.8 setup +5.8, hold -5.5
+first ECO round  setup -44.0, hold -37.4 setup -24.9, hold -76.6
+second round     setup +3.5, hold -37.2  setup -42.4, hold -45.8
 ================ ======================= =======================
+
+(The ECO rows are the rounds' figures before their repairs, on the routed
+and extracted database.)
 
 The base's one setup endpoint at global route is the west input register
 ``u_framing.valid_pin`` (-44.1 ps, TNS -44.1 ps): at SS its clock arrives at
@@ -131,3 +136,12 @@ on revision B (six threads), each ending with no router violation. The base's
 first ECO round fed 12 clock gates through 11 chains of repeaters, among them
 the four copies' gates, whose 27 registers each drive slice pins and so count
 as port registers.
+
+Revision B's first round fed 10 gates through 9 chains. Both first rounds
+routed every wire again with no router violation left (base 53 minutes).
+Before revision B's second round its setup misses (20 endpoints, TNS
+-343.9 ps) run from ``u_merge.spine[5].best_q[1]`` through the merge tree's
+select net (93 loads behind one ``BUFx10``) into ``u_merge.tree1[2].best``,
+where one ``OA211x2`` after the select net takes 212 ps; the later ECO stages
+repair setup on the routed database. Both tops were in their second ECO round
+when this record was written, and neither has reached GDS.

@@ -578,22 +578,22 @@ unless the row says otherwise.
    * - ``top-route-17``
      - 47dfbd1 (flow)
      - stereo_engine
-     - the base from synthesis with the broadcast copies kept and placed under their pairs; detailed routing done (0 router violations), ECO rounds running; no sign-off yet
+     - the base from synthesis with the broadcast copies kept and placed under their pairs; detailed routing and the first ECO round done (0 router violations each), in the second round; no GDS, no sign-off yet
      - -44.1 (global route, flow)
      - -44.1 (global route, flow)
      - +12.8 (global route, flow)
      - 0 (global route)
-     - 0 (router, detailed routing)
+     - 0 (router, detailed routing and first ECO round)
      -
    * - ``revb-route-9``
      - 47dfbd1 (flow)
      - stereo_engine, revision B
-     - revision B from synthesis with the broadcast copies kept and placed under their pairs; in detailed routing; no sign-off yet
+     - revision B from synthesis with the broadcast copies kept and placed under their pairs; detailed routing and the first ECO round done (0 router violations each), in the second round; no GDS, no sign-off yet
      - +5.8 (global route, flow)
      - 0.0 (global route, flow)
      - -5.5 (global route, flow)
      - 0 (global route)
-     -
+     - 0 (router, detailed routing and first ECO round)
      -
 
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
