@@ -143,5 +143,27 @@ Before revision B's second round its setup misses (20 endpoints, TNS
 -343.9 ps) run from ``u_merge.spine[5].best_q[1]`` through the merge tree's
 select net (93 loads behind one ``BUFx10``) into ``u_merge.tree1[2].best``,
 where one ``OA211x2`` after the select net takes 212 ps; the later ECO stages
-repair setup on the routed database. Both tops were in their second ECO round
-when this record was written, and neither has reached GDS.
+repair setup on the routed database.
+
+Second rounds: the base routed every wire again in 61 minutes with no router
+violation; revision B's ended with 2 (the third stage routes again). Neither round added a delay cell at the
+end (one endpoint left in each, ``u_framing.valid_pin``). The third stage's
+first pass (``eco_fix``), on the second rounds' extraction (ps, setup at SS,
+hold at FF):
+
+================ ======================= =======================
+                 base                    revision B
+================ ======================= =======================
+before           setup +17.0, hold -24.7 setup -14.3, hold -42.8
+repaired, placed setup -7.6, hold +6.0   setup -38.2, hold -18.0
+================ ======================= =======================
+
+Neither pass removed a surplus hold buffer on a path into a slice. The base's
+pass added 255 delay cells and left no endpoint short; revision B's added
+1,000, the most that its loop allows, and left none listed. The base's
+incremental routing stopped on ``[ERROR DRT-1231] Pin
+u_subpixel.curvature_step_3\[14\]$_DFF_P_/D does not have access point``
+(first attempt at 612 violations), the known stop on a scan flop's input
+(``doc/verification.rst``, Known weaknesses), so the pass was routing every
+signal net again when the session ended (its first attempt had 496 nets to
+route again); revision B's pass was routing its 1,846 changed nets. Neither top has reached GDS.

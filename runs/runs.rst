@@ -578,7 +578,7 @@ unless the row says otherwise.
    * - ``top-route-17``
      - 47dfbd1 (flow)
      - stereo_engine
-     - the base from synthesis with the broadcast copies kept and placed under their pairs; detailed routing and the first ECO round done (0 router violations each), in the second round; no GDS, no sign-off yet
+     - the base from synthesis with the broadcast copies kept and placed under their pairs; detailed routing and both ECO rounds done, in the third stage's first pass (``eco_fix``) at the session's end; no GDS, no sign-off yet
      - -44.1 (global route, flow)
      - -44.1 (global route, flow)
      - +12.8 (global route, flow)
@@ -588,7 +588,7 @@ unless the row says otherwise.
    * - ``revb-route-9``
      - 47dfbd1 (flow)
      - stereo_engine, revision B
-     - revision B from synthesis with the broadcast copies kept and placed under their pairs; detailed routing and the first ECO round done (0 router violations each), in the second round; no GDS, no sign-off yet
+     - revision B from synthesis with the broadcast copies kept and placed under their pairs; detailed routing and both ECO rounds done, in the third stage's first pass (``eco_fix``) at the session's end; no GDS, no sign-off yet
      - +5.8 (global route, flow)
      - 0.0 (global route, flow)
      - -5.5 (global route, flow)
