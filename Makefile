@@ -47,7 +47,11 @@ ROUTE_FROM := $(if $(filter revb,$(VARIANT)),eco_slew,eco_fix2)
 # The nets of the routing violations that the last pass left are routed again on their own
 # (flow/eco_route.tcl). The slice's routing has ended without a violation in every run so
 # far, so the stage is at the top only.
-ROUTE_STAGES := global_route detail_route eco eco_hold eco_fix eco_fix2 $(if $(filter revb,$(VARIANT)),eco_slew)
+ROUTE_STAGES := global_route detail_route eco eco_hold $(if $(filter revb,$(VARIANT)),eco_clock) eco_fix eco_fix2 $(if $(filter revb,$(VARIANT)),eco_slew)
+# Revision B's slices' clock is matched again on the second round's extraction before the
+# last fixes (flow/eco_clock.tcl), since its rounds' reroutes left the slices up to 125 ps
+# early at SS (revb-route-9).
+FIX_FROM := $(if $(filter revb,$(VARIANT)),eco_clock,eco_hold)
 FINAL_FROM := eco_route
 PDN_SCRIPT := flow/engine_pdn.tcl
 LEVEL_SCRIPTS := flow/engine_settings.tcl
@@ -99,7 +103,7 @@ define hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn scan global_place detail_place cts global_route detail_route eco eco_hold eco_fix eco_fix2 eco_slew eco_route final views picture check_floorplan check_scan_shift check_xstate flow_ci ci ci_bench ci_early_slice ci_early_engine signoff check_copies_final check_floorplan_final check_scan_shift_final check_xstate_final flat_timing_final ir_spread_final clean_level FORCE
+.PHONY: synth floorplan pdn scan global_place detail_place cts global_route detail_route eco eco_hold eco_clock eco_fix eco_fix2 eco_slew eco_route final views picture check_floorplan check_scan_shift check_xstate flow_ci ci ci_bench ci_early_slice ci_early_engine signoff check_copies_final check_floorplan_final check_scan_shift_final check_xstate_final flat_timing_final ir_spread_final clean_level FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -112,6 +116,7 @@ global_route: $(BUILD)/global_route.odb
 detail_route: $(BUILD)/detail_route.odb
 eco: $(BUILD)/eco.odb
 eco_hold: $(BUILD)/eco_hold.odb
+eco_clock: $(BUILD)/eco_clock.odb
 eco_fix: $(BUILD)/eco_fix.odb
 eco_fix2: $(BUILD)/eco_fix2.odb
 eco_slew: $(BUILD)/eco_slew.odb
@@ -216,12 +221,19 @@ endef
 # At the top, fixes on the routed database that move no old cell and route again only the
 # nets that they change, on the extraction of the result before them, in two passes: the
 # second sees the first pass's changed nets extracted
-$(BUILD)/hash/eco_fix: $(BUILD)/eco_hold.odb flow/eco_fix.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_balance.tcl $(COMMON) $(BLOCK_LIBS) FORCE
+$(BUILD)/hash/eco_clock: $(BUILD)/eco_hold.odb flow/eco_clock.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_balance.tcl $(COMMON) $(BLOCK_INSERTION) $(BLOCK_LIBS) FORCE
+	$(call hash,$(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(BUILD)/eco_clock.odb: $(BUILD)/hash/eco_clock
+	SPEF_STAGE=eco_hold $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(BUILD)/logs/eco_hold_extract.log > /dev/null
+	ECO_FROM=eco_hold ECO_TO=eco_clock $(OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(BUILD)/logs/eco_clock.log > /dev/null
+
+$(BUILD)/hash/eco_fix: $(BUILD)/$(FIX_FROM).odb flow/eco_fix.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_balance.tcl $(COMMON) $(BLOCK_LIBS) FORCE
 	$(call hash,$(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(BUILD)/eco_fix.odb: $(BUILD)/hash/eco_fix
-	SPEF_STAGE=eco_hold $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(BUILD)/logs/eco_hold_extract.log > /dev/null
-	$(call eco_fix_run,eco_hold,eco_fix,1)
+	SPEF_STAGE=$(FIX_FROM) $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(BUILD)/logs/$(FIX_FROM)_extract.log > /dev/null
+	$(call eco_fix_run,$(FIX_FROM),eco_fix,1)
 
 $(BUILD)/hash/eco_fix2: $(BUILD)/eco_fix.odb flow/eco_fix.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_balance.tcl $(COMMON) $(BLOCK_LIBS) FORCE
 	$(call hash,$(SIGNAL_LAYERS) $(CLOCK_LAYERS))

@@ -719,6 +719,23 @@ that way (``revb-route-2``), so its flow adds a third pass (``eco_slew``) on the
 second pass's extraction that repairs clock slew and drivers only, since two
 broadcast inverters came out of the second pass's reroute over the slew limit.
 
+On revision B a stage between the second round and the third stage
+(``eco_clock``, ``flow/eco_clock.tcl``) matches the slices' clock to the
+registers' mean once more, on the extraction of the second round's routed
+result. Both rounds route every wire again, and in ``revb-route-9`` that left
+every slice early: the registers' mean came out 146 ps later at SS for the first
+round's six delay cells ahead of their root (117 ps by the chains' step), and the
+trunk wire from ``slice_clock_root`` to ``slice_clock_west`` went from 183 to
+113 ps at SS over the two rounds. The slices then stood 65 to 125 ps early at
+SS and 31 to 56 ps early at FF, and the paths from their outputs into the merge
+spine missed hold by 43 ps at SS and 41 ps at FF. Each slice's clock buffer is
+fed through delay cells beside it; the stage adds cells there, or takes the
+chain's last cells away, by the count that leaves the larger difference at FF
+or SS smallest, and only the short nets between the chain and the buffer are
+routed again, so the trunk keeps its extracted wires. The base's rounds left
+its slices within 35 ps at SS and 43 ps at FF in the same run
+(``top-route-17``), so the stage is revision B's only.
+
 At the top a routing ECO stage (``eco_route``) follows the last pass. The
 router reports every violation on the die in each pass but routes again only
 the nets that it is given, so a violation that its search and repair cannot
