@@ -47,7 +47,7 @@ ROUTE_FROM := $(if $(filter revb,$(VARIANT)),eco_slew,eco_fix2)
 # The nets of the routing violations that the last pass left are routed again on their own
 # (flow/eco_route.tcl). The slice's routing has ended without a violation in every run so
 # far, so the stage is at the top only.
-ROUTE_STAGES := global_route detail_route eco eco_hold $(if $(filter revb,$(VARIANT)),eco_clock) eco_fix eco_fix2 $(if $(filter revb,$(VARIANT)),eco_slew)
+ROUTE_STAGES := global_route detail_route eco eco_hold $(if $(filter revb,$(VARIANT)),eco_clock )eco_fix eco_fix2 $(if $(filter revb,$(VARIANT)),eco_slew)
 # Revision B's slices' clock is matched again on the second round's extraction before the
 # last fixes (flow/eco_clock.tcl), since its rounds' reroutes left the slices up to 125 ps
 # early at SS (revb-route-9).
