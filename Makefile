@@ -226,7 +226,10 @@ $(BUILD)/hash/eco_clock: $(BUILD)/eco_hold.odb flow/eco_clock.tcl flow/extract_s
 
 $(BUILD)/eco_clock.odb: $(BUILD)/hash/eco_clock
 	SPEF_STAGE=eco_hold $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(BUILD)/logs/eco_hold_extract.log > /dev/null
-	ECO_FROM=eco_hold ECO_TO=eco_clock $(OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(BUILD)/logs/eco_clock.log > /dev/null
+	ECO_FROM=eco_hold ECO_TO=eco_clock ECO_REROUTE_SIGNALS=0 $(OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(BUILD)/logs/eco_clock.log > /dev/null || { \
+	    cp $(BUILD)/logs/eco_clock.log $(BUILD)/logs/eco_clock.attempt1.log; \
+	    grep -q '^\[ERROR DRT-1231\]' $(BUILD)/logs/eco_clock.log || exit 1; \
+	    ECO_FROM=eco_hold ECO_TO=eco_clock ECO_REROUTE_SIGNALS=1 $(OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(BUILD)/logs/eco_clock.log > /dev/null; }
 
 $(BUILD)/hash/eco_fix: $(BUILD)/$(FIX_FROM).odb flow/eco_fix.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_balance.tcl $(COMMON) $(BLOCK_LIBS) FORCE
 	$(call hash,$(SIGNAL_LAYERS) $(CLOCK_LAYERS))

@@ -185,6 +185,19 @@ stage_report ${stage}_placed
 
 global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
 global_connect
+
+# The router can stop on a pin without an access point (DRT-1231) on a net that the stage
+# kept; revb-route-9's first attempt did so on u_subpixel.h_4[13]'s scan input, 40 um from the
+# nearest new cell. The Makefile's second attempt then routes every signal net again, but
+# keeps the clock wires that the stage did not change, the trunk among them.
+if {[info exists ::env(ECO_REROUTE_SIGNALS)] && $::env(ECO_REROUTE_SIGNALS)} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] 1
+        }
+    }
+    puts "$stage: every signal net routed again (DRT-1231 before)"
+}
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
