@@ -47,11 +47,16 @@ ROUTE_FROM := $(if $(filter revb,$(VARIANT)),eco_slew,eco_fix2)
 # The nets of the routing violations that the last pass left are routed again on their own
 # (flow/eco_route.tcl). The slice's routing has ended without a violation in every run so
 # far, so the stage is at the top only.
-ROUTE_STAGES := global_route detail_route eco eco_hold $(if $(filter revb,$(VARIANT)),eco_clock )eco_fix eco_fix2 $(if $(filter revb,$(VARIANT)),eco_slew)
+ROUTE_STAGES := global_route detail_route eco eco_hold $(if $(filter revb,$(VARIANT)),eco_clock )eco_fix $(if $(filter revb,$(VARIANT)),,eco_trunk )eco_fix2 $(if $(filter revb,$(VARIANT)),eco_slew)
 # Revision B's slices' clock is matched again on the second round's extraction before the
 # last fixes (flow/eco_clock.tcl), since its rounds' reroutes left the slices up to 125 ps
 # early at SS (revb-route-9).
 FIX_FROM := $(if $(filter revb,$(VARIANT)),eco_clock,eco_hold)
+# The base's slices' clock trunk is split where a load of it sees more than the slew bound
+# (flow/eco_trunk.tcl) before the second pass: its rounds' reroutes left slice_clock_west's
+# input at 345 ps at SS (top-route-17); revision B's came out at 174 ps (revb-route-9), and
+# its chain of stages stays as it ran.
+FIX2_FROM := $(if $(filter revb,$(VARIANT)),eco_fix,eco_trunk)
 FINAL_FROM := eco_route
 PDN_SCRIPT := flow/engine_pdn.tcl
 LEVEL_SCRIPTS := flow/engine_settings.tcl
@@ -103,7 +108,7 @@ define hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn scan global_place detail_place cts global_route detail_route eco eco_hold eco_clock eco_fix eco_fix2 eco_slew eco_route final views picture check_floorplan check_scan_shift check_xstate flow_ci ci ci_bench ci_early_slice ci_early_engine signoff check_copies_final check_floorplan_final check_scan_shift_final check_xstate_final flat_timing_final ir_spread_final clean_level FORCE
+.PHONY: synth floorplan pdn scan global_place detail_place cts global_route detail_route eco eco_hold eco_clock eco_fix eco_trunk eco_fix2 eco_slew eco_route final views picture check_floorplan check_scan_shift check_xstate flow_ci ci ci_bench ci_early_slice ci_early_engine signoff check_copies_final check_floorplan_final check_scan_shift_final check_xstate_final flat_timing_final ir_spread_final clean_level FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -119,6 +124,7 @@ eco_hold: $(BUILD)/eco_hold.odb
 eco_clock: $(BUILD)/eco_clock.odb
 eco_fix: $(BUILD)/eco_fix.odb
 eco_fix2: $(BUILD)/eco_fix2.odb
+eco_trunk: $(BUILD)/eco_trunk.odb
 eco_slew: $(BUILD)/eco_slew.odb
 eco_route: $(BUILD)/eco_route.odb
 final: $(BUILD)/final.odb $(BUILD)/final.gds
@@ -238,12 +244,22 @@ $(BUILD)/eco_fix.odb: $(BUILD)/hash/eco_fix
 	SPEF_STAGE=$(FIX_FROM) $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(BUILD)/logs/$(FIX_FROM)_extract.log > /dev/null
 	$(call eco_fix_run,$(FIX_FROM),eco_fix,1)
 
-$(BUILD)/hash/eco_fix2: $(BUILD)/eco_fix.odb flow/eco_fix.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_balance.tcl $(COMMON) $(BLOCK_LIBS) FORCE
+$(BUILD)/hash/eco_trunk: $(BUILD)/eco_fix.odb flow/eco_trunk.tcl flow/split_spef.py flow/extract_spef.tcl flow/extract.tcl flow/clock_balance.tcl $(COMMON) $(BLOCK_INSERTION) $(BLOCK_LIBS) FORCE
+	$(call hash,$(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(BUILD)/eco_trunk.odb: $(BUILD)/hash/eco_trunk
+	SPEF_STAGE=eco_fix $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(BUILD)/logs/eco_fix_extract.log > /dev/null
+	ECO_FROM=eco_fix ECO_TO=eco_trunk ECO_REROUTE_SIGNALS=0 $(OPENROAD) flow/eco_trunk.tcl 2>&1 | tee $(BUILD)/logs/eco_trunk.log > /dev/null || { \
+	    cp $(BUILD)/logs/eco_trunk.log $(BUILD)/logs/eco_trunk.attempt1.log; \
+	    grep -q '^\[ERROR DRT-1231\]' $(BUILD)/logs/eco_trunk.log || exit 1; \
+	    ECO_FROM=eco_fix ECO_TO=eco_trunk ECO_REROUTE_SIGNALS=1 $(OPENROAD) flow/eco_trunk.tcl 2>&1 | tee $(BUILD)/logs/eco_trunk.log > /dev/null; }
+
+$(BUILD)/hash/eco_fix2: $(BUILD)/$(FIX2_FROM).odb flow/eco_fix.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_balance.tcl $(COMMON) $(BLOCK_LIBS) FORCE
 	$(call hash,$(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
 $(BUILD)/eco_fix2.odb: $(BUILD)/hash/eco_fix2
-	SPEF_STAGE=eco_fix $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(BUILD)/logs/eco_fix_extract.log > /dev/null
-	$(call eco_fix_run,eco_fix,eco_fix2,1)
+	SPEF_STAGE=$(FIX2_FROM) $(OPENROAD) flow/extract_spef.tcl 2>&1 | tee $(BUILD)/logs/$(FIX2_FROM)_extract.log > /dev/null
+	$(call eco_fix_run,$(FIX2_FROM),eco_fix2,1)
 
 $(BUILD)/hash/eco_slew: $(BUILD)/eco_fix2.odb flow/eco_fix.tcl flow/extract_spef.tcl flow/extract.tcl flow/clock_balance.tcl $(COMMON) $(BLOCK_LIBS) FORCE
 	$(call hash,$(SIGNAL_LAYERS) $(CLOCK_LAYERS))
