@@ -687,13 +687,6 @@ router then routes them among the kept wires. In that order it:
    merge-tree select net of 84 loads that the second round had repaired on
    estimated wires); the delay cells of the hold repairs are kept out of it,
    since their hold would have to be repaired again;
-#. removes hold buffers that paths into a slice's inputs no longer need: on
-   each such path with less than 50 ps of setup slack, the hold buffer with
-   the most hold slack goes, one at a time, while that slack is at least
-   30 ps. Flat timing of ``top-route-7`` read the path from
-   ``u_result.line_kept[3]`` into ``u_slice7``'s ``bc_valid`` 45 ps worse at SS
-   than the slice's timing view did, while ten hold buffers of the first repairs
-   sat on it with at least 93.8 ps of hold slack;
 #. adds ``BUFx2`` delay cells ahead of the pin nearest the endpoint that has
    25 ps of setup slack on hold paths short of 6 ps, or of 14 ps on paths from
    a slice's outputs, which flat timing of ``top-route-7`` read 7.4 ps worse at
@@ -735,6 +728,27 @@ or SS smallest, and only the short nets between the chain and the buffer are
 routed again, so the trunk keeps its extracted wires. The base's rounds left
 its slices within 35 ps at SS and 43 ps at FF in the same run
 (``top-route-17``), so the stage is revision B's only.
+
+In the base, a stage between the third stage's two passes (``eco_trunk``,
+``flow/eco_trunk.tcl``) holds the slices' trunk to the slew limit. The net of
+the ``BUFx12`` at the port runs about 200 um west and 150 um east along the
+spine; the repairs leave clock nets alone, and the rounds route it again. In
+``top-route-17`` it came out with 27 um of M3 up from the root and 45 um of M2
+on its east half, and ``slice_clock_west``'s input saw 345 ps of slew at SS
+against the kit's 320 ps, where sign-off's electrical check failed. A net of
+the slices' tree whose load sees more than 288 ps (the limit less 10%) at SS
+gets a ``BUFx12`` for that load at the corner of the L from the driver to it,
+where the wire turns, and the load's part of the wire moves to it. The split
+is timed on the extraction with the old wire divided at the branch point
+(``flow/split_spef.py``) before any edit: in ``top-route-17`` the west input
+came to 175 ps and the east branch's to 213 ps, the west slices moved by
+-7 ps at FF and -0.5 ps at SS and the east ones, which lost half their net's
+load, by -30 and -43 ps. Each branch then gets delay cells ahead of it by the
+count that keeps the worst hold slack of its slices' paths in and out highest
+at FF and SS (a later clock at a slice takes slack from the paths into it and
+gives it to those out of it), and the second pass repairs what routing leaves.
+Only the split net and the new cells' nets are routed again. Revision B's trunk
+came out at 174 ps in ``revb-route-9``, so its chain of stages stays as it ran.
 
 At the top a routing ECO stage (``eco_route``) follows the last pass. The
 router reports every violation on the die in each pass but routes again only

@@ -102,7 +102,7 @@ threads and revision B at six, side by side (``make LEVEL=stereo_engine
 THREADS=8 final`` and ``VARIANT=revb THREADS=6``). Global placement's rule
 for failing output paths moved the ``pix_ready`` register to its pin in both
 (base 275.2 um at -25.6 ps, revision B 272.2 um at -12.3 ps). Flow figures
-(ps, setup at SS, hold at FF):
+(ps, the worst of both corners: setup binds at SS, hold at FF or SS):
 
 ================ ======================= =======================
 stage            base (top-route-17)     revision B (revb-route-9)
@@ -148,8 +148,8 @@ repair setup on the routed database.
 Second rounds: the base routed every wire again in 61 minutes with no router
 violation; revision B's ended with 2 (the third stage routes again). Neither round added a delay cell at the
 end (one endpoint left in each, ``u_framing.valid_pin``). The third stage's
-first pass (``eco_fix``), on the second rounds' extraction (ps, setup at SS,
-hold at FF):
+first pass (``eco_fix``), on the second rounds' extraction (ps, the worst of
+both corners; revision B's hold figure before the pass is at SS):
 
 ================ ======================= =======================
                  base                    revision B
