@@ -421,10 +421,11 @@ run. They stay until the slice is built again.
 The slice's timing views and flat timing disagree at the slices' pins, and the
 cause was not found. On ``top-route-7`` flat timing read the path from
 ``u_result.line_kept[3]`` into ``u_slice7``'s ``bc_valid`` 45 ps worse at SS than
-sign-off through the view (-16.2 against +29.3 ps), and the winner paths from
-``u_slice7`` to the spine 7.4 ps worse at FF. The top's third ECO stage answers
-with margins (50 ps of setup on paths into a slice before hold buffers there
-are kept, 14 ps of hold on paths from a slice), not with a better model; a
+sign-off through the view (-16.2 against +29.3 ps), a path that only the
+merge of the broadcast's register copies made possible, and the winner paths
+from ``u_slice7`` to the spine 7.4 ps worse at FF. The top's third ECO stage
+answers with a margin (14 ps of hold on paths from a slice), not with a better
+model; a
 path whose difference exceeds the margin can still fail in flat timing while
 sign-off passes it (``top-route-9``: -1.6 ps at FF in flat timing, +5.8 ps at
 sign-off; ``top-route-13``: -0.4 ps of hold at SS from ``u_slice2`` into the
