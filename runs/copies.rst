@@ -1,5 +1,5 @@
-Register copies: clean-3, top-route-17, revb-route-9
-====================================================
+Register copies: clean-3, top-route-17, top-route-18, revb-route-9
+==================================================================
 
 The build machine was replaced again, with its build folder, so the slice was
 built again from the committed files (``clean-3``), and both tops were laid
@@ -167,3 +167,185 @@ u_subpixel.curvature_step_3\[14\]$_DFF_P_/D does not have access point``
 (``doc/verification.rst``, Known weaknesses), so the pass was routing every
 signal net again when the session ended (its first attempt had 496 nets to
 route again); revision B's pass was routing its 1,846 changed nets. Neither top has reached GDS.
+
+Both tops to GDS and sign-off: top-route-17, top-route-18, revb-route-9
+-----------------------------------------------------------------------
+
+Revision B
+~~~~~~~~~~
+
+Both ECO rounds of ``revb-route-9`` route every wire again, and they left
+every slice early: on the second round's extraction the registers' mean stood
+at 396.0 ps at FF and 743.3 ps at SS, and the slices 31 to 56 ps early at FF
+and 65 to 125 ps at SS, so the paths from the slices' outputs into the merge
+spine missed hold by up to 42.8 ps. The stage ``eco_clock`` (commit 4233f05)
+was written for that and run from ``eco_hold``: it added 6, 6, 6, 6, 4, 4, 3
+and 4 delay cells ahead of the buffers of ``u_slice0`` to ``u_slice7``, which
+left the slices within 15 ps (SS) and 7.3 ps (FF) of the mean on the placement
+estimate. Its first attempt stopped after 22 minutes on ``[ERROR DRT-1231] Pin
+u_subpixel.h_4\[13\]$_DFF_P_/SI does not have access point``, 40 um from the
+nearest new cell; commit 396b77f then gave the stage the second attempt that
+routes every signal net again and keeps the clock wires that it did not
+change. That attempt was started by hand with the Makefile's command, after
+the stage's hash had been written by ``make``; the first attempt repeats at
+six threads, so this is the recipe's course. It ended with no router
+violation. The rest ran from ``make LEVEL=stereo_engine VARIANT=revb
+THREADS=6 final`` at commit 396b77f. Flow figures (ps, the worst of both
+corners):
+
+================ =========================== ================================
+stage            before its edits            after them, on estimated wires
+================ =========================== ================================
+``eco_clock``    setup -14.3, hold -42.8     setup -14.3, hold -9.2
+``eco_fix``      setup +2.8, hold -10.0      setup +7.6, hold +3.3
+``eco_fix2``     setup +1.3, hold -0.1       setup +8.9, hold -0.1
+``eco_slew``     setup -5.7, hold +0.7       no change
+``final``        setup +7.7, hold +0.7       setup +5.3, hold +2.8
+                 (after 2 flavour swaps)     (after 2 swaps for hold)
+================ =========================== ================================
+
+``eco_fix`` added 147 delay cells and routed 300 nets again, ``eco_fix2`` one
+delay cell on 4 nets, each on its first attempt with no router violation left;
+both left ``u_framing.valid_pin`` short, with no pin of 21 ps of setup slack
+on its path. ``eco_slew`` changed nothing, and ``eco_route`` found no violation
+to route (its band checks 0 before and after). GDS was written at 11:45.
+
+``signoff run signoff/stereo_engine.toml -D variant=revb -D suffix=-revb -j 8
+--record`` (alone on the machine for its first half, then beside the base's
+``eco_trunk``)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    OPEN  ir           0 of 2 items passed
+        fail drop/VDD: 2.9997 % (at most 2), 21 mV at u_slice2 (218.389, 83.367) [open: tool: ...]
+        fail drop/VSS: 3.6261 % (at most 2), 25.4 mV at u_slice7 (655.137, 83.483) [open: tool: ...]
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed, 4228 s
+    SIGNOFF OPEN stereo_engine-revb (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +5.6 ps at SS and hold +2.7 ps at FF, both at ``u_framing.valid_pin``
+from ``pix_valid``; hold +7.9 ps at TT and +7.6 ps at SS; 338.7 mW; 393,120 um
+of wire. The project's own scripts on it (``make VARIANT=revb ...``, four
+threads)::
+
+    copies check: PASS
+    floorplan check: pass            (utilization 79.2%, SLVT 1.8%, 702.162 x 302.400 um, 35 chains)
+    x-state check: PASS
+    ok   utilization 78.6% at the floorplan; SLVT 1.8% of 39971 cells; channels 11.976 um
+    flat timing, func and shift: setup +6.2 ps at SS, hold +7.6 ps at SS and +4.0 ps at FF;
+        slices and top 0.5 ps apart at SS, 1.9 ps at FF (at most 47.2)
+    ok   ir_spread VDD: 1.00% (7.0 mV, at most 2.0%) at gate_feed_19
+    ok   ir_spread VSS: 1.03% (7.2 mV, at most 2.0%) at clkbuf_3_0_1_clk_core
+
+Base
+~~~~
+
+``top-route-17``'s third stage ran at commit 396b77f's flow (eight threads).
+``eco_fix``'s first attempt stopped on DRT-1231 at
+``u_subpixel.curvature_step_3[14]``'s D pin, and its second attempt, every
+signal net routed again, ended with no violation. ``eco_fix2``: before setup
++4.9, hold +3.9; no surplus hold buffer, 33 delay cells on 66 nets; placed
++4.9 and +6.2; routed with no violation. ``eco_route`` had nothing to route,
+and ``final`` made no swap: setup +5.2 ps, hold +5.8 ps. Sign-off
+(``signoff run signoff/stereo_engine.toml -j 8 --record``)::
+
+    FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 2 pins over; worst slice_clock_west/A 0.3455 ns (at most 0.32), clock_delay_310/A 0.3215 ns (at most 0.32)
+        fail slew/func/TT: 1 pins over; worst slice_clock_west/A 0.3301 ns (at most 0.32)
+        fail slew/func/FF: 1 pins over; worst slice_clock_west/A 0.3225 ns (at most 0.32)
+        (and the same three in mode shift)
+    OPEN  ir           0 of 2 items passed   (drop/VDD 2.999%, drop/VSS 3.6139%, 'tool:')
+    SIGNOFF FAIL stereo_engine (not signed off): 27 passed; failed: electrical; open: ir
+
+with setup +5.9 ps and hold +5.8 ps, 338.7 mW and 389,010 um of wire.
+
+Both pins are loads of ``slice_clock_root_net``, the net of the slices'
+tree's ``BUFx12`` at the port, which runs to ``slice_clock_west`` 200 um west
+and to the east branch's delay chain 150 um east. Probe sessions on the
+extracted databases (scripts not kept in the repository) read 343.2 ps at
+``slice_clock_west/A`` on ``eco_hold``'s extraction and 345.5 ps on
+``eco_fix``'s, so the net came out of the rounds' reroutes that way, not out
+of ``eco_fix``'s second attempt. Its extracted wire has 27 um of M3 up from
+the root (884 ohm, which carries all 77 fF of the net) and 45 um of M2 on the
+east half (1,344 ohm); the delay from the root's output to
+``slice_clock_west``'s input was 115 ps at SS and 97 ps at FF, mostly wire,
+while a delay cell adds about twice as much at SS as at FF. Repeaters or a
+wider wire that mend the slew therefore move the slices' clock by tens of ps,
+which delay cells can bring back at one corner only. Timed on the old wire
+divided at the branch point (``flow/split_spef.py``), a ``BUFx12`` for the
+west branch where the wire turns left the west input at 175 ps and the east
+branch's at 213 ps, and moved the west slices by -7 ps at FF and -0.5 ps at
+SS, since the new buffer's delay takes the place of the wire's; the east
+slices, whose net loses half its load, moved by -30 ps at FF and -43 ps at
+SS. With every wire estimated from placement instead
+(``estimate_parasitics -placement``), the same split read both branches about
+13 ps earlier, since those wires are not the routed ones.
+
+``top-route-18`` is ``top-route-17`` from its ``eco_fix`` database on,
+through the new stage ``eco_trunk`` (commit adaedd1, ``make
+LEVEL=stereo_engine THREADS=8 final``). The stage found
+``slice_clock_west/A`` at 345.5 ps (bound 288) and put 3 delay cells ahead
+of the east branch's chain and 1 ahead of the new
+``slice_clock_west_feed``, the counts that keep the worst predicted hold
+slack of the slices' boundary paths highest (about 11.1 ps east, 13.6 ps
+west, against 7.8 ps before at ``u_slice6``'s outputs at SS). It routed 6
+nets again in 42 minutes with no violation on the first attempt. Its figure on
+estimated wires after placement reads hold -65.3 ps, which the extraction
+does not bear out (+4.0 ps below): the stage's estimated figure for the
+nets that it changes is no guide. On its extraction the west input reads
+187.8 ps and the east chain's first input 190.1 ps at SS; the west branch's
+buffer output moved +19.4 ps at SS and +0.7 ps at FF (+19.0 and +2.2
+predicted), the east buffer's input +4.5 ps and -9.2 ps (+15.4 and -1.0
+predicted), the difference being the root net's new route.
+
+================ =========================== ================================
+stage            before its edits            after them, on estimated wires
+================ =========================== ================================
+``eco_trunk``    setup +4.9, hold +3.9       setup +4.9, hold -65.3
+``eco_fix2``     setup +5.5, hold +4.0       setup +5.5, hold +6.2
+``final``        setup +5.6, hold +6.1       no swap
+================ =========================== ================================
+
+``eco_fix2`` added 23 delay cells and routed 46 nets again on its first
+attempt, with no violation; ``eco_route`` found none, and GDS was written at
+17:23, 90 minutes after the stage started. Neither pass of either top removed
+a surplus hold buffer, and that step is retired (commit e9b7bac; it runs at
+commit adaedd1).
+
+Its sign-off (``signoff run signoff/stereo_engine.toml -j 8 --record``,
+alone on the machine but for the project's lighter checks)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    OPEN  ir           0 of 2 items passed
+        fail drop/VDD: 2.999 % (at most 2), 21 mV at u_slice2 (218.389, 83.367) [open: tool: ...]
+        fail drop/VSS: 3.6139 % (at most 2), 25.3 mV at u_slice2 (218.337, 83.483) [open: tool: ...]
+    PASS  routing      6 of 6 items passed
+    SIGNOFF OPEN stereo_engine (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +6.5 ps at SS (``pix_valid`` to ``u_framing.valid_pin``); hold +6.1 ps
+at FF, +6.5 ps at TT and +6.3 ps at SS, on scan inputs of the merge spine;
+338.7 mW; 388,995 um of wire. The project's own scripts on it::
+
+    copies check: PASS               (bc_valid and rst_n: four pairs, four registers)
+    floorplan check: pass            (utilization 74.5%, SLVT 1.7%, 746.982 x 302.400 um, 35 chains)
+    x-state check: PASS
+    ok   utilization 73.9% at the floorplan; SLVT 1.7% of 40140 cells; channels 11.976 um
+    flat timing, func and shift: setup +0.7 ps at SS, hold +6.1 ps at FF;
+    FAIL hold at SS: -0.2 ps, u_slice6/u_best.win_score[136] to u_merge.spine[6].score_q[136]
+        (four hold buffers and one delay cell on it; sign-off, with the slice's view, +6.3 ps or more);
+        slices and top 4.9 ps apart at SS, 15.9 ps at FF (at most 47.2)
+    ok   ir_spread VDD: 1.06% (7.4 mV, at most 2.0%) at gate_feed_19
+    ok   ir_spread VSS: 1.14% (7.9 mV, at most 2.0%) at clkbuf_3_0_1_clk_core
+
+The flat hold miss is the known difference between the slice's timing view and
+its netlist with wires at the slice's outputs (``doc/verification.rst``, Known
+weaknesses), and stays open in ``signoff/pending``. The revision comparison of
+``revb-route-9`` against ``top-route-18`` passes (same west, south and north
+edges, east strip 6.00% of the base width, 213 signal ports, pins unchanged,
+the same slice abstract and places).
+
+The scan shift check passes on both (twelve threads, one at a time): 35
+chains, 47,507 flops, 1,595 shift cycles, every chain flushed (687 s on
+``top-route-18``, 629 s on ``revb-route-9``); the chains through the slices
+hold 1,395 flops and the top's own 1,378, 1,379 and 110, in both tops.

@@ -576,26 +576,36 @@ unless the row says otherwise.
      - 0
      - 20,232 (75.384 x 268.38 die)
    * - ``top-route-17``
-     - 47dfbd1 (flow)
+     - 47dfbd1 (flow to ``eco_hold``), 396b77f (third stage)
      - stereo_engine
-     - the base from synthesis with the broadcast copies kept and placed under their pairs; detailed routing and both ECO rounds done, in the third stage's first pass (``eco_fix``) at the session's end; no GDS, no sign-off yet
-     - -44.1 (global route, flow)
-     - -44.1 (global route, flow)
-     - +12.8 (global route, flow)
+     - the base from synthesis with the broadcast copies kept and placed under their pairs, to GDS; sign-off SIGNOFF FAIL (27 passed): electrical, slew at ``slice_clock_west/A`` 345.5 ps at SS (limit 320); drop rows open ('tool:')
+     - +5.9
+     - 0
+     - +5.8
      - 0 (global route)
-     - 0 (router, detailed routing and first ECO round)
-     -
+     - 0 (router, every pass)
+     - 225,887 (746.982 x 302.40 die)
+   * - ``top-route-18``
+     - adaedd1 (``eco_trunk`` on)
+     - stereo_engine
+     - ``top-route-17`` from ``eco_fix`` on, with the slices' trunk split (``eco_trunk``), to GDS; sign-off SIGNOFF OPEN (28 passed), only the drop rows open ('tool:')
+     - +6.5
+     - 0
+     - +6.1
+     - 0 (global route)
+     - 0 (router, every pass)
+     - 225,887 (746.982 x 302.40 die)
    * - ``revb-route-9``
-     - 47dfbd1 (flow)
+     - 47dfbd1 (flow to ``eco_hold``), 396b77f (``eco_clock`` on)
      - stereo_engine, revision B
-     - revision B from synthesis with the broadcast copies kept and placed under their pairs; detailed routing and both ECO rounds done, in the third stage's first pass (``eco_fix``) at the session's end; no GDS, no sign-off yet
-     - +5.8 (global route, flow)
-     - 0.0 (global route, flow)
-     - -5.5 (global route, flow)
+     - revision B from synthesis with the broadcast copies kept and placed under their pairs, to GDS; sign-off SIGNOFF OPEN (28 passed), only the drop rows open ('tool:')
+     - +5.6
+     - 0
+     - +2.7
      - 0 (global route)
-     - 0 (router, detailed routing and first ECO round)
-     -
+     - 0 (router, every pass)
+     - 212,334 (702.162 x 302.40 die)
 
 Records: ``slice-place-1.rst``, ``slice-route-1.rst``, ``slice-route-2.rst``,
-``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-7, grt-1, grt-2, revb-cts-1 to revb-cts-3), ``clean-2.rst`` (clean-2, top-route-16, revb-route-8), ``copies.rst`` (clean-3, top-route-17, revb-route-9), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3, top-route-11 to top-route-15, revb-route-4 to revb-route-7),
+``slice-route-3.rst``, ``slice-route-4.rst``, ``top-place.rst`` (runs 1 to 4), ``top-cts.rst`` (cts-1 to cts-7, grt-1, grt-2, revb-cts-1 to revb-cts-3), ``clean-2.rst`` (clean-2, top-route-16, revb-route-8), ``copies.rst`` (clean-3, top-route-17, top-route-18, revb-route-9), ``top-route.rst`` (route-1 to route-10, grt-3 to grt-5, revb-grt-1, revb-route-1 to revb-route-3, top-route-11 to top-route-15, revb-route-4 to revb-route-7),
 ``lanes-1.rst``.

@@ -2,35 +2,35 @@ name,figure,value
 stereo_engine,bench_cycles,15466
 stereo_engine,bench_latency_cycles,32
 stereo_engine,bench_mpx_per_s,530.2
-stereo_engine,cell_area_um2,5050.38
+stereo_engine,cell_area_um2,5206.53
 stereo_engine,core_area_um2,225081
 stereo_engine,die_area_um2,225887
-stereo_engine,excepted_endpoints,2698
+stereo_engine,excepted_endpoints,2710
 stereo_engine,exceptions,19
-stereo_engine,hold_slack_ns,0.003285
+stereo_engine,hold_slack_ns,0.006112
 stereo_engine,max_delays_ns,14.715
 stereo_engine,period_ns,0.943
-stereo_engine,power_mw,338.318
-stereo_engine,setup_slack_ns,0.004815
-stereo_engine,synth_cells,28286
-stereo_engine,timed_endpoints,19930
-stereo_engine,wire_length_um,381987
+stereo_engine,power_mw,338.668
+stereo_engine,setup_slack_ns,0.006473
+stereo_engine,synth_cells,28656
+stereo_engine,timed_endpoints,19956
+stereo_engine,wire_length_um,388995
 stereo_engine-revb,bench_cycles,15466
 stereo_engine-revb,bench_latency_cycles,32
 stereo_engine-revb,bench_mpx_per_s,530.2
-stereo_engine-revb,cell_area_um2,5055.21
+stereo_engine-revb,cell_area_um2,5182.42
 stereo_engine-revb,core_area_um2,211575
 stereo_engine-revb,die_area_um2,212334
-stereo_engine-revb,excepted_endpoints,2694
+stereo_engine-revb,excepted_endpoints,2702
 stereo_engine-revb,exceptions,19
-stereo_engine-revb,hold_slack_ns,0.005605
+stereo_engine-revb,hold_slack_ns,0.002696
 stereo_engine-revb,max_delays_ns,14.715
 stereo_engine-revb,period_ns,0.943
-stereo_engine-revb,power_mw,337.886
-stereo_engine-revb,setup_slack_ns,0.016134
-stereo_engine-revb,synth_cells,28286
-stereo_engine-revb,timed_endpoints,19940
-stereo_engine-revb,wire_length_um,377782
+stereo_engine-revb,power_mw,338.698
+stereo_engine-revb,setup_slack_ns,0.00559
+stereo_engine-revb,synth_cells,28656
+stereo_engine-revb,timed_endpoints,19954
+stereo_engine-revb,wire_length_um,393122
 stereo_slice,bench_cycles,15466
 stereo_slice,bench_latency_cycles,32
 stereo_slice,bench_mpx_per_s,530.2
