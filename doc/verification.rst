@@ -437,6 +437,21 @@ slower than routed at FF, so its hold margins shrink once routed; its second
 pass repairs on the first pass's extraction, but the second pass's own nets
 are estimated in turn.
 
+The stages that edit the clock with their own database calls and run no
+repair after the edit (``eco_clock``, ``eco_trunk``) report their placed
+figures with no wire on the nets that they changed: in a probe session on
+``top-route-17``'s extraction, a net whose pin was taken off and put back
+timed with the driver's own slew at its far load, and
+``est::estimate_parasitic_net`` did not change that. ``top-route-18``'s
+``eco_trunk`` read hold -65.3 ps after placement, where the extraction of its
+routed result reads +4.0 ps. Their decisions are taken on the extraction
+before any edit (``eco_trunk`` on the old wire divided at the branch point),
+but their placed figures are no guide. ``eco_trunk`` puts its buffer at the
+corner of the L from the driver to the load, where the tree builder's wire
+turns, not at a point read from the routed wire; the root net's new route
+came out shorter than the old wire on the east half, so the east slices'
+clock moved 10 ps from the prediction (``runs/copies.rst``).
+
 With the scan tails, the last flop of each chain through a slice drives a
 ``scan_out`` port, which mode ``func`` constrains like the other ports, so 32
 more registers are port registers (100 in ``top-route-12``, all within
